@@ -1,0 +1,200 @@
+Manus-RA design review
+======================
+
+The plan was reviewed before design work against the requirements alone, and again after the
+fixes of each round, by working concrete cases through it cycle by cycle and recomputing its
+budgets. Each row gives the failing case, its severity, the fix or the reason for none, and the
+run that covers it. Runs named ``test=...`` are runs of the top-level testbench
+(``tb/manus_ra_tb.sv``), and their cases come from ``model/make_cases.py``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Plane 0 fails columns 100 and 1500 on every page. A record's R2 write of word 12 lands in
+       the cycle in which the record after next reads word 12, the read is undefined, and
+       column 100 is counted again until plane 0 is retired for one column.
+     - high
+     - The bypass covers every write not landed before the read, including the one landing in
+       its cycle, and a read that meets a write on one word is dropped.
+     - ``test=collide``
+   * - 2
+     - Blocks of 256 records: the scan started at +3 and cleared each word after S5, so the
+       buffer was busy until +264 while the block after next wanted it from +257, and the
+       ingress lost 6 to 8 cycles every second block.
+     - high
+     - Slice 0 is read in the cycle after the last R0 with the last writes forwarded, each word
+       is cleared two cycles after its read, and a word read but not cleared reads as zero.
+     - ``test=hidden``, stall and notice figures
+   * - 3
+     - A spare assigned at slice 250 of block N after N+1 counted the column and N+2 began:
+       the notice read the wrong buffer and one tally set mixed N+1 and N+2, so N+1 retired a
+       plane that resolving in order keeps.
+     - high
+     - One tally set per buffer, notices to the block recording behind the scan, final-window
+       flags corrected by the allocator.
+     - ``test=notice``
+   * - 4
+     - A one-record block after a full block waited for the solver and got its verdict 520
+       cycles after its record, and a run of blocks with a spare in slice 255 drifted to +272.
+     - high
+     - Clean blocks skip the scan, the ``last`` gate starts every block's scan on time, and the
+       final-window flags make the retire mask ready in the cycle after the last allocation.
+     - ``test=latency``, verdict latency figure
+   * - 5
+     - Only the core tree had shift-group gates, so APB flops pulsed on every ``test_clk`` edge
+       and every chain holding them failed to shift.
+     - high
+     - The APB flops form part of group 1, with their own gate on the same phase enable,
+       balanced to that group's core branch, and lockup latches between the trees.
+     - shift simulation through every chain on the final netlist
+   * - 6
+     - A core reset between dies cleared the core's copy of the configuration and nothing sent
+       it again, and without a reset the next die inherited counters and has-spare bits.
+     - high
+     - A die start, on START and after every core reset, clears every memory and fetches the
+       configuration before ``rec_ready`` rises.
+     - ``test=dies``, ``test=reset_traffic``
+   * - 7
+     - A core reset cleared the readback data while the APB side still saw the acknowledge, so a
+       bad-block read returned zero without error, and an APB reset during a fetch mixed
+       programmed and default fields.
+     - medium
+     - Each side sees the other's reset through a synchronizer, and crossing data sit in hold
+       registers that their own reset does not clear.
+     - ``test=reset_handshake``
+   * - 8
+     - An early SRAM clock of 0.3 to 0.4 ns grew to 0.56 ns at the slow corner, which with a
+       0.27 ns flop spread broke the 0.6 ns skew limit, and left address hold at -0.07 ns at the
+       fast corner.
+     - high
+     - SRAM clocks at the flops' latency, delay cells on about 700 SRAM inputs, the rest of the
+       8% hold-buffer limit kept for shift.
+     - hold at both corners and the hold-buffer share from the routed design
+   * - 9
+     - Four counter macros (2,811 um) and the turned bad-block table (191 um) left 147 um of a
+       3,150 um core for 117 pins, three halos and a channel.
+     - high
+     - ``u_badblock`` moves to the middle band at the east edge, and the floorplan script checks
+       each row's width against the core.
+     - floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The record port is registered, so it cannot refuse a ``last`` record that arrives while a
+       scan runs. A one-record block after a full block then waits about 520 cycles for its
+       verdict.
+     - high
+     - ``rec_ready`` is gated at the pins by ``rec_data[53]`` and a registered last-allowed
+       flag, within 1.48 ns from pin to pin.
+     - ``test=latency``, and the port budget in sign-off timing
+   * - 2
+     - A full spare queue stopped the scan after its buffer had been promised to the records of
+       the block after next, which then overran the uncleared words.
+     - high
+     - One freeze stops the solver, the clears, the notices and R0 to R2 together.
+     - ``test=queue``
+   * - 3
+     - A START during a running die cleared the memories while spare words of the previous die
+       were queued, so they were lost or mixed with the new die.
+     - high
+     - The die start drains every completed block and result before it clears, and
+       ``STATUS.STARTING`` shows it.
+     - ``test=dies``
+   * - 4
+     - The notice of slice 249 and the final-window write of slice 250 met on port B of
+       ``u_spare_rec`` in one cycle.
+     - medium
+     - Every ``u_spare_rec`` write goes through one register issued one cycle after S5, and the
+       record path bypasses that register.
+     - ``test=notice``, collision assertions in ``ra_record``
+   * - 5
+     - Whether a plane late-retired in mid-scan still takes counters and spares in later slices
+       was undefined.
+     - medium
+     - The retire mask formed at block end governs the whole scan, and a late retirement changes
+       only the verdict and the table.
+     - ``test=notice`` (late-retirement case)
+
+Third review
+------------
+
+This review took the second review's fixes (the combinational ``last`` gate, the freeze, the
+drain at die start, the verdict-order queue for clean blocks, the has-spare write register and
+the retire mask formed at the first S5) and worked cases through them. The figures of finding 1
+follow from the spare queue's fill and its drain of one word a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ``SPARES`` = 16, ``res_ready`` always high. In one block, slices 30 and 31 assign eight
+       spares each (group 0, 16 columns) and slices 32 to 47 one each (group 1). An eight-entry
+       spare queue then holds up to 15 pending slices and freezes for 9 cycles. The ingress
+       stalls 9 cycles beyond the notices, and the verdict comes at +274, over the 270 bound.
+     - high
+     - The spare queue holds ``SPARES + 4`` slice entries, so it fills only while ``res_ready``
+       is low.
+     - planned: ``test=latency`` with this pattern, stall cycles against notice slices and the
+       verdict latency
+   * - 2
+     - Blocks of 256 to 260 records back to back keep a counter read at S1 or a write-back at S5
+       in every cycle, so a COUNTER_DATA read that waits for a cycle without either never
+       completes and ``apb_pready`` stays low until the records pause.
+     - medium
+     - The readback reads port B of the selected counter macro in the first cycle without a
+       write-back to it.
+     - planned: ``test=apb`` reading COUNTER_DATA during ``test=hidden`` traffic, with a bound
+       on the wait
+   * - 3
+     - The plan let the S1 and R1 captures run during a freeze while S2 and R2 hold. In
+       the first frozen cycle the read issued in the cycle before overwrites the slice or record
+       already captured, which is lost.
+     - medium
+     - Every capture holds during a freeze, and no read is issued on a frozen port, since the
+       macro keeps its output until the next read.
+     - ``test=queue``
+   * - 4
+     - The gate lets a clean block's ``last`` record pass whenever the verdict-order queue has
+       room, but whether the ``last`` record itself fails is not known at the pins. After a full
+       block, a one-record block whose record has bit count 100 is taken at cycle 1 as clean,
+       cannot start its scan before +258, and gets its verdict about 520 cycles after the
+       transfer.
+     - medium
+     - The gate applies to every ``last`` record. A clean one-record block after a scanned block
+       then waits up to 255 cycles at the pins, which the throughput rule allows.
+     - ``test=latency`` (one-record blocks after full blocks)
+   * - 5
+     - The block-end budget put the verdict at +265. With blocks of 256 records back to back and
+       spares in slices 247, 248 and 249 of block N, the three notices take N+1's R0 slots -1, 0
+       and +1, its ``last`` reaches R0 at +4, and its verdict comes at +268.
+     - low
+     - None in the design, since the bound of 270 holds. The budget in the Manus-RA
+       specification (section Budgets) now counts these notices.
+     - planned: ``test=latency`` with this pattern, expecting 268
