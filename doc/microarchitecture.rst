@@ -1,0 +1,275 @@
+Core microarchitecture
+======================
+
+The clk_core side of Manus-RA is a record pipeline (``ra_ingress``, ``ra_record``) that
+fills one of two bitmap buffers, and a solver pipeline (``ra_scan``, four ``ra_count_lane``,
+``ra_alloc``) that scans the other buffer one slice per cycle. ``ra_block`` sequences blocks
+and die starts, and ``ra_egress`` orders the results. Outcomes equal the sequential semantics
+of the specification under any stall, freeze or result backpressure. This note gives the
+cycle-level design and how each hazard is handled.
+
+Cycle numbers below count from the cycle in which a block's ``last`` record sits in the pin
+register (cycle 0).
+
+Record path
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - pin
+     - ``rec_data`` fields registered; page field dropped, reserved bits ORed into one flop
+   * - decode
+     - mark test (bit count >= BIT_THRESHOLD and nonzero), skid buffer of two entries
+   * - R0
+     - issue: bitmap word ``c/8`` of the recording buffer's pair macro and ``u_spare_rec``
+       word ``c/8`` on port A
+   * - R1
+     - macro output captured in a register at the macro
+   * - R2
+     - merge bypasses, test the bit, write it with a bit mask on port B if it is new, count
+       the column in the tally set if it is new and has no spare
+
+A record that marks nothing does not enter R1, so it costs no macro access. ``rec_ready`` is
+registered and leaves room for the record in the pin register and one more in flight, so the
+skid buffer never overflows.
+
+Each R0 read is checked against the R2 stage, whose write lands at the end of the read's own
+cycle. A read that meets that write on one word is dropped (the macro has no collision
+handling) and the R2 record's merged word with its own bit takes its place. At R1 the record
+checks the R2 stage once more, which by then holds the record directly ahead. The nearest
+earlier writer of the word wins, so the merged word at R2 always holds every earlier record's
+bit.
+
+The has-spare lookup follows the same scheme with the allocator's write register (see
+`Notices and final window`_). The write register carries the complete has-spare byte of its
+word, so a dropped read is served from it without losing older spares. At R2 the record has
+seen every spare decided at S5 up to the cycle before its R2.
+
+Solver
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle (slice s)
+     - Work
+   * - S0
+     - 2 + s
+     - read the scanned buffer's two bitmap macros and ``u_spare_sol`` at word s
+   * - S1
+     - 3 + s
+     - capture at the macros; read the four counter macros at word s
+   * - S2
+     - 4 + s
+     - merge forwarded bits, clear bitmap word s on port B, carry bits to the lanes and the
+       has-spare byte to the allocator
+   * - S3
+     - 5 + s
+     - counter capture; per lane, saturating increment of failing columns and threshold compare
+   * - S4
+     - 6 + s
+     - reached bits to the allocator; union, prefix counts and late candidates precomputed
+   * - S5
+     - 7 + s
+     - allocation, free count, counter write-back with the nibble mask of failing columns of
+       kept planes
+   * - S6
+     - 8 + s
+     - ``u_spare_sol`` and ``u_spare_rec`` writes, notice, spare queue entry, pool entries
+
+The counters are read one cycle after the bitmaps, so their capture register holds the word
+until S3 without a copy. Each lane carries the incremented word through S4 and S5, because the
+retire mask that gates the write-back is first known at S5 of slice 0.
+
+The free count of the slice entering S5 is kept in ``current_free``. When the next slice is in
+the same group it takes the new count directly, so a group's update takes one cycle. Columns
+of a slice are served lowest first: a column is assigned while its rank among the needing
+columns is below the free count. The first pool index of the slice is the group's budget minus
+``current_free``. Pool entries are written at S6 from the slice's assigned mask and first
+index, so only one set of index decoders is needed for all eight groups.
+
+From slice 1 on, the retire mask is known at S4, so the union over planes, the prefix counts
+and the per-plane late candidates are registered ahead of S5. Only slice 0 forms them in S5
+from the mask of that same cycle.
+
+Scan start and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slice 0 is read in the cycle after the ``last`` record's R0 (cycle 2). The block's last two
+records may still be writing: the one at R2 lands in the read's own cycle and the one at R1
+one cycle later. S0 compares both with its word. A hit at R2 drops the read and takes that
+record's merged word with its bit; a hit at R1 ORs its bit into the data. Slices 0 and 1 are
+the only ones affected.
+
+The scanned word is cleared on port B at S2. The next block in the same buffer (the block
+after next) starts recording no earlier than cycle 258, while the last clear lands at cycle
+259. Its R0 reads therefore treat a word at S1 or S2 of the scan as zero and drop the read if
+the clear lands in that cycle. All of its writes come after the last clear.
+
+Retire decision
+~~~~~~~~~~~~~~~
+
+The retire mask of a block is formed at S5 of its slice 0, which is one cycle after the
+previous block's last S5 when scans run back to back. Tallies and free counts of groups 0 to 6
+are final one cycle earlier and are compared at S4. Group 7 is compared at S5, after the
+previous scan's final-window correction has landed. The mask is registered as ``kept_q`` and
+governs counters, allocation and late retirement for the whole scan. The block's tally set and
+flags are cleared in the same cycle.
+
+A late retirement is recorded when a kept plane reaches the threshold in a column that has no
+spare and finds the pool empty. The accumulated mask is final at the last S6.
+
+Notices and final window
+------------------------
+
+When S5 of slice s (cycle t) assigns spares, the recording block may already have counted the
+new spare columns. Two mechanisms correct its tallies.
+
+- Slices 0 to 249: a notice takes the R0 slot of cycle t + 1 and the waiting record is held for
+  that cycle. The notice reads word s of both pair macros of the recording buffer and, at R2,
+  subtracts per plane the assigned columns whose bits are set. Records whose R2 was at t or
+  earlier counted and have landed, so the raw word is right. If the read meets the R2 write of
+  t + 1, the R2 record's merged word without its own bit is used, because that record already
+  knows the decision. Records behind the notice know it too and are not bypassed.
+- Slices 250 to 255 (columns 2000 to 2047, all in group 7): notices would reach R0 after the
+  next buffer's block has started, so each tally set keeps a flag per plane and column, set
+  when a record counts it. At S5 the allocator subtracts, from group 7 of both sets, the
+  assigned columns whose flag is set, including a flag being set by the R2 of the same cycle.
+
+The allocator's writes to ``u_spare_rec`` are registered and issued at S6, the notice slot, so
+a notice and a final-window write never meet on port B. Notices only ever target the
+recording buffer: the latest notice slot is cycle 257, and the block after next reaches R0 at
+cycle 258 at the earliest. One tally register per set, plane and group takes +1 from a record,
+minus a notice count and minus a final-window count in the same cycle, with one shared adder
+per set and plane.
+
+Freeze
+------
+
+The spare queue holds eight slice entries. When it could not take the entry of the slice now
+at S5, the registered ``freeze`` enable stops S0 issue, S1 to S6, the bitmap clears, the
+notices, the write register, R0 issue and the R1 and R2 stages in the same cycle. Relative
+timing of the two pipelines is kept, so every bypass and notice rule above still holds. The
+ingress keeps accepting into its skid buffer until ``rec_ready`` drops.
+
+Macro captures wait through a freeze: a read issued before the freeze is captured in the first
+cycle after it, which is correct because the macro holds its output until the next read of
+that port and no port is read while frozen. Result pops are left out of the freeze decision so
+that ``res_ready`` does not reach the freeze tree, at the cost of one entry of queue space.
+
+Block sequencing
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - ``last`` in the pin register
+     - 0
+   * - R0 of the ``last`` record
+     - 1
+   * - S0 of slice 0
+     - 2
+   * - S0 of slice 255
+     - 257
+   * - S5 of slice 255
+     - 262
+   * - resolve and bad-block write request (S6)
+     - 263
+   * - verdict in the output register
+     - 265
+
+A block that marked no column is clean. It takes no buffer and no scan, and its verdict entry
+is pushed resolved. Every block end pushes an entry into the four-entry verdict queue in
+arrival order. Scans resolve in the same order, each into the oldest unresolved entry, and the
+output register takes the head only when it is resolved. Verdicts take priority over spare
+words.
+
+``rec_ready`` is the ready register ANDed with ``~rec_data[53] | last_allowed``. The
+registered ``last_allowed`` is set when the running scan will have no read left after cycle 2
+of a block end entering now, the verdict queue has room, and no other ``last`` record is
+between the pins and R0. The pin gate cannot see whether a block is clean, so every ``last``
+is gated this way. R0 also holds a dirty ``last`` while the scan still has reads to issue, as a
+guard that the gate makes redundant.
+
+The bad-block table gets one masked write per dirty block with a retired or late plane. The
+write has priority over readback reads of the single port.
+
+Die start
+---------
+
+A die start begins after every core reset and on an APB START in the running state.
+
+1. Drain. ``rec_ready`` falls. Records already taken are processed normally, so completed
+   blocks are resolved, and the records of an unfinished block only write the buffer and tally
+   set that the clear discards. The state waits until every unit is idle, the bad-block write
+   has landed and every result word has been taken.
+2. Clear. 512 cycles write zero to every word of the bad-block table and to words 0 to 255 of
+   the ten two-port macros on port B. Tallies, flags, pools, late masks and FORMAT_ERROR are
+   cleared.
+3. Fetch. ``cfg_req`` is raised and the configuration is latched when ``cfg_ack`` is seen, with
+   each budget limited to ``SPARES``. If the APB reset is seen at any time before ``cfg_ack``
+   falls, the request is withdrawn and the fetch restarts once that reset has ended, so it
+   fetches the defaults.
+4. Run. The free counts are loaded from the budgets, READY rises and ``rec_ready`` follows.
+
+STATUS.STARTING is 1 from step 1 to step 3.
+
+Readback
+--------
+
+FREE and POOL reads are answered from flops in one cycle. A COUNTER_DATA read waits for a
+cycle without a scan counter read or S5 write-back and without freeze, reads port A of the
+selected plane's macro and takes the lane's capture register after the capture. A BAD_BLOCK
+read waits for a pending table write. Reads outside the running state end with ``rb_error``.
+``rb_data`` and ``rb_error`` have no reset, so an answer already acknowledged stays complete
+through a core reset.
+
+Hazards
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hazard
+     - Handling
+   * - R0 read meets the landing R2 write on one word
+     - read dropped, R2 merged word with its bit used
+   * - R1 record writes the word after the read
+     - its bit merged at R1 from the record then at R2
+   * - scan read of slice 0 or 1 meets the last records' writes
+     - dropped at R2 hit, ORed at R1 hit
+   * - block after next reads a word read but not yet cleared
+     - zero bypass, read dropped when the clear lands in that cycle
+   * - record read of ``u_spare_rec`` meets the write register
+     - read dropped, complete has-spare byte from the write register
+   * - notice read meets an R2 write
+     - R2 merged word without its bit
+   * - spare decided after the recording block counted the column
+     - notice (slices 0 to 249) or final-window flags (slices 250 to 255)
+   * - scan and record path on port A of one buffer
+     - excluded by the ``last`` gate; checked by an assertion
+   * - counter readback on port A during a scan
+     - issued only in a cycle without scan access, capture taken after it
+   * - spare queue full
+     - freeze of both pipelines together
+   * - clean block behind a scanning block
+     - verdict queue keeps arrival order
+
+Assertions in ``ra_record`` check that no port A read meets a port B write on one word of a
+bitmap or has-spare macro, that the scan and the record path never use port A of one buffer
+together, and that a scan clear never meets a record write.
+
+Size
+----
+
+A quick synthesis of the whole RTL with the kit's typical library (Yosys ``synth -flatten``,
+``abc``, no buffering, clock tree or hold fixing) gives about 20,100 standard cells, 4,228 of
+them flip-flops, and 0.367 mm2 of cell area at ``SPARES`` = 16. The pools take
+8 x ``SPARES`` x 9 flops and their write enables, so ``SPARES`` is the main size control. These
+figures are estimates and come before placement.

@@ -1,0 +1,121 @@
+// One plane's column counters: increment, threshold compare and write-back.
+module ra_count_lane (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        freeze,
+  input  logic [3:0]  block_threshold,
+  input  logic        die_clear,
+  input  logic [7:0]  die_clear_word,
+
+  // S1 READ AND READBACK READ
+  input  logic        count_read,
+  input  logic [7:0]  count_word,
+  input  logic        readback_read,
+  input  logic [7:0]  readback_word,
+  output logic [31:0] capture,
+
+  // S2 BITMAP BITS
+  input  logic        s2_valid,
+  input  logic [7:0]  s2_fail,
+
+  // S3 RESULT
+  output logic [7:0]  reached,
+
+  // S5 WRITE-BACK
+  input  logic        s5_valid,
+  input  logic [7:0]  s5_slice,
+  input  logic        kept,
+
+  // COUNTER MACRO
+  output logic        a_read,
+  output logic [7:0]  a_addr,
+  input  logic [31:0] a_rdata,
+  output logic        b_write,
+  output logic [7:0]  b_addr,
+  output logic [31:0] b_wdata,
+  output logic [31:0] b_mask
+);
+
+  // READ AND CAPTURE
+  logic pending;
+
+  assign a_read = count_read | readback_read;
+  assign a_addr = readback_read ? readback_word : count_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      capture <= 32'd0;
+    end else begin
+      pending <= a_read | (pending & freeze);
+      if (pending && !freeze) begin
+        capture <= a_rdata;
+      end
+    end
+  end
+
+  // S3 INCREMENT AND COMPARE
+  logic        s3_valid;
+  logic [7:0]  s3_fail;
+  logic [3:0]  threshold;
+  logic [31:0] incremented;
+  logic [7:0]  reached_next;
+
+  // A threshold of 0 behaves like 1
+  assign threshold = (block_threshold == 4'd0) ? 4'd1 : block_threshold;
+
+  always_comb begin
+    for (int column = 0; column < 8; column++) begin
+      logic [3:0] count;
+      logic [3:0] next;
+      count = capture[4 * column +: 4];
+      next = (count == 4'd15) ? count : count + 4'd1;
+      incremented[4 * column +: 4] = s3_fail[column] ? next : count;
+      reached_next[column] = s3_fail[column] & (next >= threshold);
+    end
+  end
+
+  // S4 AND S5 CARRY THE NEW WORD TO THE WRITE-BACK
+  logic        s4_valid;
+  logic [31:0] s4_word;
+  logic [7:0]  s4_fail;
+  logic [31:0] s5_word;
+  logic [7:0]  s5_fail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+      s3_fail <= 8'd0;
+      s4_valid <= 1'b0;
+      s4_word <= 32'd0;
+      s4_fail <= 8'd0;
+      reached <= 8'd0;
+      s5_word <= 32'd0;
+      s5_fail <= 8'd0;
+    end else if (!freeze) begin
+      s3_valid <= s2_valid;
+      s3_fail <= s2_fail;
+      s4_valid <= s3_valid;
+      s4_word <= incremented;
+      s4_fail <= s3_valid ? s3_fail : 8'd0;
+      reached <= s3_valid ? reached_next : 8'd0;
+      s5_word <= s4_word;
+      s5_fail <= s4_valid ? s4_fail : 8'd0;
+    end
+  end
+
+  // WRITE-BACK
+  logic [31:0] nibble_mask;
+
+  always_comb begin
+    for (int column = 0; column < 8; column++) begin
+      nibble_mask[4 * column +: 4] = {4{s5_fail[column]}};
+    end
+  end
+
+  assign b_write = die_clear | (s5_valid & kept & (s5_fail != 8'd0) & ~freeze);
+  assign b_addr = die_clear ? die_clear_word : s5_slice;
+  assign b_wdata = die_clear ? 32'd0 : s5_word;
+  assign b_mask = die_clear ? 32'hffff_ffff : nibble_mask;
+
+endmodule
