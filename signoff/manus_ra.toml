@@ -19,6 +19,34 @@ sdc = ["constraints/manus_ra_shift.sdc"]
 name = "capture"
 sdc = ["constraints/manus_ra_capture.sdc"]
 
+# TEST-MODE TIMING
+# The shift phase counter runs on test_clk in every mode, so func times it too.
+[[timing.clock]]
+name = "test_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+# In shift and capture the tester drives every functional port on test_clk, with the scan
+# ports' budget.
+[[timing.port]]
+name = "rec_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"

@@ -1,0 +1,78 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = manus_ra
+export DESIGN_NICKNAME = manus_ra
+export FLOW_VARIANT ?= base
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+RTL_DIR ?= $(PROJECT_ROOT)/rtl
+export MANUS_FLOW_DIR = $(PROJECT_ROOT)/flow
+export MANUS_FLOW_SDC = $(PROJECT_ROOT)/constraints/manus_ra_flow.sdc
+
+export NUM_CORES ?= 8
+
+# MACROS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+SRAM_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(SRAM_SLOW_LIBS)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# CORNERS
+# Synthesis and single-corner steps use the slow corner, which sets setup.
+# The fast corner is loaded beside it so that hold is repaired at both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+# The slang front end reads the SystemVerilog as the simulators and sign-off do.
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(MANUS_FLOW_SDC)
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+# The area script maps for delay on this kit and gave faster logic than the
+# speed script. Its buffers are removed at the floorplan and rebuilt by repair.
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# Die 4:1 for 52% utilization. Cells take 0.418 mm2 once the synthesis
+# buffers are removed, and about 0.54 mm2 with scan (+12%) and the tree and
+# repairs (+15%). With 0.81 mm2 of SRAMs that is 1.35 mm2, 51% of the
+# 3,280 x 801 um core left inside a 10 um margin for the pins.
+export DIE_AREA = 0 0 3300 825
+export CORE_AREA = 10.08 11.34 3289.92 813.66
+export MAKE_TRACKS = $(MANUS_FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(MANUS_FLOW_DIR)/fastroute.tcl
+export PDN_TCL = $(MANUS_FLOW_DIR)/pdn.tcl
+export IO_PLACER_V = Metal2
+export IO_PLACER_H = Metal3
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree, so leaves are clustered by 8 at
+# most and the root is buffered every 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MANUS_FLOW_DIR)/post_cts.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export OR_SEED = 42
+
+# FINISHING
+export SKIP_REPORT_METRICS ?= 0

@@ -1,0 +1,72 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= $(CURDIR)/build
+FLOW_BUILD ?= $(BUILD)/flow
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/manus_ra/base
+FLOW_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/manus_ra/base
+NUM_CORES ?= 8
+PYTHON_EXE ?= openroad -python -exit
+
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
+
+RTL_FILES = $(wildcard rtl/*.sv)
+FLOOR_FILES = flow/config.mk flow/floorplan.py flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl
+
+.PHONY: synth floorplan place cts route final flow-images
+
+# SYNTHESIS
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_synth.odb: $(RTL_FILES) constraints/manus_ra_flow.sdc
+	$(ORFS) synth
+
+# FLOORPLAN
+# Macros, halos and pins come from floorplan.py in place of the flow's macro
+# placer, which would otherwise move the macros again.
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOOR_FILES)
+	$(ORFS) do-2_1_floorplan
+	openroad -python -exit flow/floorplan.py\
+	  $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_floorplan_macro.odb \
+	  2>&1 | tee $(FLOW_LOGS)/2_2_floorplan_macro.log; test $${PIPESTATUS[0]} -eq 0
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# PLACEMENT
+# The pins are fixed by floorplan.py, so the flow's pin placement is skipped.
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io
+	cp $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# CLOCK TREE
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/post_cts.tcl
+	$(ORFS) do-cts
+
+# ROUTING
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+# FINISHING
+final: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+# PICTURES
+SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+IHP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+flow-images: $(FLOW_RESULTS)/3_place.odb
+	echo "read_db $<; write_def $(FLOW_BUILD)/3_place.def" | openroad -no_init -exit
+	IMAGE_DEF=$(FLOW_BUILD)/3_place.def IMAGE_FILE=$(FLOW_BUILD)/3_place.png \
+	  IMAGE_LYP=$(IHP_PLATFORM)/sg13g2.lyp \
+	  IMAGE_LEFS="$(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(wildcard $(SRAM_LEF_DIR)/RM_IHPSG13_*P_*_c2_bm_bist.lef)" \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -r flow/place_image.py
