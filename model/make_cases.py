@@ -16,7 +16,6 @@ CORE_RESET = 2
 APB_WRITE = 3
 CHECKPOINT = 4
 STALL = 5
-IDLE = 6
 FILLER = 7
 
 # READBACK OPERATIONS
@@ -71,9 +70,6 @@ class Case:
     def stall(self, delay):
         self.command(STALL, delay << 32, "result stall")
 
-    def idle(self, cycles):
-        self.command(IDLE, cycles << 32, "idle")
-
     def record(self, plane, block, column, bit_count, last=False, reserved=0):
         word = Record(plane, block, self.page & 0xFFF, column, bit_count, last, reserved).word()
         self.page += 1
@@ -102,25 +98,26 @@ class Case:
             self.record(plane, number, column, bit_count, last=position == len(tail) - 1)
 
     # READBACK
-    def checkpoint(self, bad_words=(), counters=(), pools=True):
+    def checkpoint(self, counters=()):
         model = self.model
         operations = [(READ, address, model.apb_read(address)[0]) for address in (STATUS, FREE_LO, FREE_HI)]
-        words = {block // 8 for block in self.touched} | set(bad_words)
+        words = {block // 8 for block in self.touched}
         words |= {self.random.randrange(512) for _ in range(2)}
         for word in sorted(words):
             address = BAD_BLOCK_BASE + 4 * word
             operations.append((READ, address, model.apb_read(address)[0]))
-        if pools:
-            for group in range(GROUPS):
-                used = model.budget[group] - model.free[group]
-                for index in range(min(used + 1, model.spares)):
-                    address = POOL_BASE + 4 * (32 * group + index)
-                    operations.append((READ, address, model.apb_read(address)[0]))
+        for group in range(GROUPS):
+            used = model.budget[group] - model.free[group]
+            for index in range(min(used + 1, model.spares)):
+                address = POOL_BASE + 4 * (32 * group + index)
+                operations.append((READ, address, model.apb_read(address)[0]))
         selected = set(counters)
-        busy = [(plane, column >> 3) for plane in range(PLANES) for column in range(2048)
-                if model.counters[plane][column]]
-        busy = sorted(set(busy))
+        busy = sorted({(plane, column >> 3) for plane in range(PLANES) for column in range(2048)
+                       if model.counters[plane][column]})
+        full = sorted({(plane, column >> 3) for plane in range(PLANES) for column in range(2048)
+                       if model.counters[plane][column] == 15})
         selected |= set(self.random.sample(busy, min(6, len(busy))))
+        selected |= set(full[:2])
         for plane, slice_index in sorted(selected):
             self.write(COUNTER_SELECT, plane << 8 | slice_index, emit=False)
             operations.append((WRITE, COUNTER_SELECT, plane << 8 | slice_index))
@@ -278,6 +275,28 @@ def notice(spares):
                 case.block(number + 3, head, filler=max(0, 256 - len(head)))
             number += 4
             case.checkpoint(counters=[(plane, column >> 3) for column in targets for plane in range(PLANES)])
+
+    # Final-window spares must not be taken off the tally of a plane that never counted them, so
+    # one plane of the next block fails one column more than the free spares and must retire.
+    for targets in ([1992 + bit for bit in range(8)], [2040 + bit for bit in range(8)]):
+        for parity in range(2):
+            budgets = [16] * 7 + [len(targets) + 1]
+            case.configure(block_threshold=2, budgets=budgets)
+            case.die_start()
+            used = set(targets)
+            for _ in range(parity):
+                case.block(number, [(3, 5, 5)])
+                number += 1
+            case.block(number, [(0, column, 5) for column in targets], filler=250)
+            case.block(number + 1, [(0, column, 5) for column in targets], filler=256 - len(targets))
+            over = columns_of(7, rng, 2, exclude=used)
+            used.update(over)
+            exact = columns_of(7, rng, 1, exclude=used)
+            head = [(1, column, 5) for column in targets] + [(2, column, 5) for column in over]
+            head += [(3, column, 5) for column in exact]
+            case.block(number + 2, head, filler=256 - len(head))
+            number += 3
+            case.checkpoint()
     return case
 
 
@@ -381,6 +400,38 @@ def queue(spares):
     return case
 
 
+def queue_fill(spares):
+    # One spare in each of the last eight slices after a varied number of earlier ones, so that
+    # a full queue freezes the scan in each last slice for any queue depth from 20 to 40 words
+    case = Case("queue_fill", spares, 16, block_threshold=1, budgets=[16] * 8)
+    rng = case.random
+    number = 760
+    for early in range(20, 41):
+        if early > 20:
+            case.configure(block_threshold=1, budgets=[16] * 8)
+            case.die_start()
+        slices = []
+        while len(slices) < early:
+            candidate = rng.randrange(224)
+            if candidate not in slices and sum(1 for other in slices if other >> 5 == candidate >> 5) < 12:
+                slices.append(candidate)
+        slices += list(range(248, 256))
+        records = [(rng.randrange(PLANES), 8 * slice_index + rng.randrange(8), 6) for slice_index in slices]
+        rng.shuffle(records)
+        case.block(number, records, filler=256 - len(records))
+        case.stall(0)
+        case.block(number + 1, [], filler=256)
+        number += 2
+
+    # a full verdict queue, from a run of clean one-record blocks
+    case.stall(0)
+    for _ in range(120):
+        case.block(number, [])
+        number += 1
+    case.block(number, [], filler=100)
+    return case
+
+
 # RANDOM TRAFFIC
 def random_traffic(spares):
     case = Case("random", spares, 9, bit_threshold=3, block_threshold=2, budgets=[6, 9, 12, 16, 2, 0, 7, 31])
@@ -474,6 +525,7 @@ def build(spares):
         latency(spares),
         dies(spares),
         queue(spares),
+        queue_fill(spares),
         random_traffic(spares),
         apb_table(spares),
         traffic("traffic", spares, 14),
