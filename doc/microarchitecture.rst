@@ -150,7 +150,7 @@ per set and plane.
 Freeze
 ------
 
-The spare queue holds eight slice entries. When it could not take the entry of the slice now
+The spare queue holds 32 slice entries. When it could not take the entry of the slice now
 at S5, the registered ``freeze`` enable stops S0 issue, S1 to S6, the bitmap clears, the
 notices, the write register, R0 issue and the R1 and R2 stages in the same cycle. Relative
 timing of the two pipelines is kept, so every bypass and notice rule above still holds. The
@@ -160,6 +160,31 @@ Macro captures wait through a freeze: a read issued before the freeze is capture
 cycle after it, which is correct because the macro holds its output until the next read of
 that port and no port is read while frozen. Result pops are left out of the freeze decision so
 that ``res_ready`` does not reach the freeze tree, at the cost of one entry of queue space.
+
+The depth is chosen so that the queue never freezes while ``res_ready`` is high. The worst
+burst is a group that hands out its last spares eight to a slice, followed by the next group
+handing out one spare in each of its first slices. The queue drains one word a cycle, so the
+eight-word entries pile up the single ones behind them. A cycle model of the queue (entries
+visible one cycle after S6, up to four verdicts taking output cycles, freeze at entries plus
+push reaching the depth) over these bursts and random spreads gives these peaks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SPARES``
+     - 12
+     - 16
+     - 20
+     - 24
+   * - peak entries, push included
+     - 13
+     - 17
+     - 21
+     - 25
+
+One depth of 32 covers every ``SPARES`` from 12 to 24 and keeps the pointers in powers of two.
+The queue costs about 1,060 flops (33 bits an entry). With ``res_ready`` held low the queue
+fills and the freeze stops both pipelines as above.
 
 Block sequencing
 ----------------
@@ -203,7 +228,9 @@ write has priority over readback reads of the single port.
 Die start
 ---------
 
-A die start begins after every core reset and on an APB START in the running state.
+A die start begins after every core reset and on an APB START in the running state. The core
+echoes ``start_req`` to ``start_ack`` in every state, so a START that arrives during a die start
+completes its handshake and is ignored.
 
 1. Drain. ``rec_ready`` falls. Records already taken are processed normally, so completed
    blocks are resolved, and the records of an unfinished block only write the buffer and tally
@@ -223,12 +250,24 @@ STATUS.STARTING is 1 from step 1 to step 3.
 Readback
 --------
 
-FREE and POOL reads are answered from flops in one cycle. A COUNTER_DATA read waits for a
-cycle without a scan counter read or S5 write-back and without freeze, reads port A of the
-selected plane's macro and takes the lane's capture register after the capture. A BAD_BLOCK
-read waits for a pending table write. Reads outside the running state end with ``rb_error``.
-``rb_data`` and ``rb_error`` have no reset, so an answer already acknowledged stays complete
-through a core reset.
+FREE and POOL reads are answered from flops in one cycle. POOL entries at or above ``SPARES``
+read 0. A BAD_BLOCK read waits for a pending table write. Reads outside the running state end
+with ``rb_error``. ``rb_data`` and ``rb_error`` have no reset, so an answer already acknowledged
+stays complete through a core reset.
+
+A COUNTER_DATA read uses port B of the selected plane's counter macro, so port A is left to the
+scan. ``ra_block`` raises the lane's request, and the lane reads in the first cycle in which
+S5 holds no write-back for it. The test uses registered S5 signals only (``s5_valid``, the
+lane's failing mask, ``freeze`` and ``kept_q``). Slice 0 counts as busy when it has failing
+columns, because its kept bit comes from the retire compare of the same cycle. A kept plane
+fails in at most ``SPARES`` columns of a group, so every group of a scan leaves at least eight
+free cycles, and the read completes within about 50 cycles even when 256-record blocks arrive
+back to back.
+
+The macro holds its port B output until the next port B read, and no write changes it. The
+read data therefore go straight to ``rb_data`` two cycles after the read, without a capture
+at the macro. The path from the counter macros' ``B_DOUT`` to ``rb_data`` is a two-cycle path
+and can take a multicycle constraint of two.
 
 Hazards
 -------
@@ -254,8 +293,8 @@ Hazards
      - notice (slices 0 to 249) or final-window flags (slices 250 to 255)
    * - scan and record path on port A of one buffer
      - excluded by the ``last`` gate; checked by an assertion
-   * - counter readback on port A during a scan
-     - issued only in a cycle without scan access, capture taken after it
+   * - counter readback and the S5 write-back on port B
+     - read only in a cycle in which the lane does not write back
    * - spare queue full
      - freeze of both pipelines together
    * - clean block behind a scanning block
@@ -268,8 +307,26 @@ together, and that a scan clear never meets a record write.
 Size
 ----
 
-A quick synthesis of the whole RTL with the kit's typical library (Yosys ``synth -flatten``,
-``abc``, no buffering, clock tree or hold fixing) gives about 20,100 standard cells, 4,228 of
-them flip-flops, and 0.367 mm2 of cell area at ``SPARES`` = 16. The pools take
-8 x ``SPARES`` x 9 flops and their write enables, so ``SPARES`` is the main size control. These
-figures are estimates and come before placement.
+A quick synthesis of the whole RTL (Yosys ``read_slang`` and ``synth -flatten``, then
+``dfflibmap`` and ``abc`` on the kit's typical library, with the macros as black boxes and no
+buffering, clock tree or hold fixing) gives these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SPARES``
+     - Cells (11 macros included)
+     - Flip-flops
+     - Cell area
+   * - 16
+     - 22,721
+     - 5,032
+     - 0.427 mm2
+   * - 24
+     - 25,292
+     - 5,608
+     - 0.473 mm2
+
+The 32-entry spare queue takes about 1,060 of these flops. The pools take
+8 x ``SPARES`` x 9 flops and their write enables, so ``SPARES`` remains the main size control.
+These figures are estimates and come before placement.

@@ -51,6 +51,9 @@ export FASTROUTE_TCL = $(MANUS_FLOW_DIR)/fastroute.tcl
 export PDN_TCL = $(MANUS_FLOW_DIR)/pdn.tcl
 export IO_PLACER_V = Metal2
 export IO_PLACER_H = Metal3
+# Scan flops go in before the power grid, and the chains are stitched once
+# the cells have places.
+export POST_FLOORPLAN_TCL = $(MANUS_FLOW_DIR)/scan_replace.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
@@ -59,6 +62,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MANUS_FLOW_DIR)/scan_stitch.tcl
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree, so leaves are clustered by 8 at

@@ -255,9 +255,9 @@ module manus_ra #(
   logic [7:0]                s2_has;
 
   logic [3:0][7:0]           reached;
-  logic [3:0][31:0]          count_capture;
-  logic [3:0]                readback_read;
+  logic [3:0]                readback_request;
   logic [7:0]                readback_word;
+  logic [3:0]                readback_done;
 
   logic [3:0]                kept_now;
   logic [3:0]                kept_q;
@@ -318,6 +318,8 @@ module manus_ra #(
   logic [3:0]                count_a_read;
   logic [3:0][7:0]           count_a_addr;
   logic [3:0][31:0]          count_a_rdata;
+  logic [3:0]                count_b_read;
+  logic [3:0][31:0]          count_b_rdata;
   logic [3:0]                count_b_write;
   logic [3:0][7:0]           count_b_addr;
   logic [3:0][31:0]          count_b_wdata;
@@ -467,111 +469,119 @@ module manus_ra #(
   );
 
   ra_count_lane u_count_lane0 (
-    .clk            (core_clock_g0),
-    .rst_n          (core_rst_n),
-    .freeze         (freeze),
-    .block_threshold(block_threshold),
-    .die_clear      (die_clear),
-    .die_clear_word (die_clear_word),
-    .count_read     (count_read),
-    .count_word     (count_word),
-    .readback_read  (readback_read[0]),
-    .readback_word  (readback_word),
-    .capture        (count_capture[0]),
-    .s2_valid       (s2_valid),
-    .s2_fail        (s2_fail[0]),
-    .reached        (reached[0]),
-    .s5_valid       (s5_valid),
-    .s5_slice       (s5_slice),
-    .kept           (kept_s5[0]),
-    .a_read         (count_a_read[0]),
-    .a_addr         (count_a_addr[0]),
-    .a_rdata        (count_a_rdata[0]),
-    .b_write        (count_b_write[0]),
-    .b_addr         (count_b_addr[0]),
-    .b_wdata        (count_b_wdata[0]),
-    .b_mask         (count_b_mask[0])
+    .clk             (core_clock_g0),
+    .rst_n           (core_rst_n),
+    .freeze          (freeze),
+    .block_threshold (block_threshold),
+    .die_clear       (die_clear),
+    .die_clear_word  (die_clear_word),
+    .count_read      (count_read),
+    .count_word      (count_word),
+    .readback_request(readback_request[0]),
+    .readback_word   (readback_word),
+    .readback_done   (readback_done[0]),
+    .s2_valid        (s2_valid),
+    .s2_fail         (s2_fail[0]),
+    .reached         (reached[0]),
+    .s5_valid        (s5_valid),
+    .s5_slice        (s5_slice),
+    .kept            (kept_s5[0]),
+    .kept_q          (kept_q[0]),
+    .a_read          (count_a_read[0]),
+    .a_addr          (count_a_addr[0]),
+    .a_rdata         (count_a_rdata[0]),
+    .b_read          (count_b_read[0]),
+    .b_write         (count_b_write[0]),
+    .b_addr          (count_b_addr[0]),
+    .b_wdata         (count_b_wdata[0]),
+    .b_mask          (count_b_mask[0])
   );
 
   ra_count_lane u_count_lane1 (
-    .clk            (core_clock_g1),
-    .rst_n          (core_rst_n),
-    .freeze         (freeze),
-    .block_threshold(block_threshold),
-    .die_clear      (die_clear),
-    .die_clear_word (die_clear_word),
-    .count_read     (count_read),
-    .count_word     (count_word),
-    .readback_read  (readback_read[1]),
-    .readback_word  (readback_word),
-    .capture        (count_capture[1]),
-    .s2_valid       (s2_valid),
-    .s2_fail        (s2_fail[1]),
-    .reached        (reached[1]),
-    .s5_valid       (s5_valid),
-    .s5_slice       (s5_slice),
-    .kept           (kept_s5[1]),
-    .a_read         (count_a_read[1]),
-    .a_addr         (count_a_addr[1]),
-    .a_rdata        (count_a_rdata[1]),
-    .b_write        (count_b_write[1]),
-    .b_addr         (count_b_addr[1]),
-    .b_wdata        (count_b_wdata[1]),
-    .b_mask         (count_b_mask[1])
+    .clk             (core_clock_g1),
+    .rst_n           (core_rst_n),
+    .freeze          (freeze),
+    .block_threshold (block_threshold),
+    .die_clear       (die_clear),
+    .die_clear_word  (die_clear_word),
+    .count_read      (count_read),
+    .count_word      (count_word),
+    .readback_request(readback_request[1]),
+    .readback_word   (readback_word),
+    .readback_done   (readback_done[1]),
+    .s2_valid        (s2_valid),
+    .s2_fail         (s2_fail[1]),
+    .reached         (reached[1]),
+    .s5_valid        (s5_valid),
+    .s5_slice        (s5_slice),
+    .kept            (kept_s5[1]),
+    .kept_q          (kept_q[1]),
+    .a_read          (count_a_read[1]),
+    .a_addr          (count_a_addr[1]),
+    .a_rdata         (count_a_rdata[1]),
+    .b_read          (count_b_read[1]),
+    .b_write         (count_b_write[1]),
+    .b_addr          (count_b_addr[1]),
+    .b_wdata         (count_b_wdata[1]),
+    .b_mask          (count_b_mask[1])
   );
 
   ra_count_lane u_count_lane2 (
-    .clk            (core_clock_g2),
-    .rst_n          (core_rst_n),
-    .freeze         (freeze),
-    .block_threshold(block_threshold),
-    .die_clear      (die_clear),
-    .die_clear_word (die_clear_word),
-    .count_read     (count_read),
-    .count_word     (count_word),
-    .readback_read  (readback_read[2]),
-    .readback_word  (readback_word),
-    .capture        (count_capture[2]),
-    .s2_valid       (s2_valid),
-    .s2_fail        (s2_fail[2]),
-    .reached        (reached[2]),
-    .s5_valid       (s5_valid),
-    .s5_slice       (s5_slice),
-    .kept           (kept_s5[2]),
-    .a_read         (count_a_read[2]),
-    .a_addr         (count_a_addr[2]),
-    .a_rdata        (count_a_rdata[2]),
-    .b_write        (count_b_write[2]),
-    .b_addr         (count_b_addr[2]),
-    .b_wdata        (count_b_wdata[2]),
-    .b_mask         (count_b_mask[2])
+    .clk             (core_clock_g2),
+    .rst_n           (core_rst_n),
+    .freeze          (freeze),
+    .block_threshold (block_threshold),
+    .die_clear       (die_clear),
+    .die_clear_word  (die_clear_word),
+    .count_read      (count_read),
+    .count_word      (count_word),
+    .readback_request(readback_request[2]),
+    .readback_word   (readback_word),
+    .readback_done   (readback_done[2]),
+    .s2_valid        (s2_valid),
+    .s2_fail         (s2_fail[2]),
+    .reached         (reached[2]),
+    .s5_valid        (s5_valid),
+    .s5_slice        (s5_slice),
+    .kept            (kept_s5[2]),
+    .kept_q          (kept_q[2]),
+    .a_read          (count_a_read[2]),
+    .a_addr          (count_a_addr[2]),
+    .a_rdata         (count_a_rdata[2]),
+    .b_read          (count_b_read[2]),
+    .b_write         (count_b_write[2]),
+    .b_addr          (count_b_addr[2]),
+    .b_wdata         (count_b_wdata[2]),
+    .b_mask          (count_b_mask[2])
   );
 
   ra_count_lane u_count_lane3 (
-    .clk            (core_clock_g3),
-    .rst_n          (core_rst_n),
-    .freeze         (freeze),
-    .block_threshold(block_threshold),
-    .die_clear      (die_clear),
-    .die_clear_word (die_clear_word),
-    .count_read     (count_read),
-    .count_word     (count_word),
-    .readback_read  (readback_read[3]),
-    .readback_word  (readback_word),
-    .capture        (count_capture[3]),
-    .s2_valid       (s2_valid),
-    .s2_fail        (s2_fail[3]),
-    .reached        (reached[3]),
-    .s5_valid       (s5_valid),
-    .s5_slice       (s5_slice),
-    .kept           (kept_s5[3]),
-    .a_read         (count_a_read[3]),
-    .a_addr         (count_a_addr[3]),
-    .a_rdata        (count_a_rdata[3]),
-    .b_write        (count_b_write[3]),
-    .b_addr         (count_b_addr[3]),
-    .b_wdata        (count_b_wdata[3]),
-    .b_mask         (count_b_mask[3])
+    .clk             (core_clock_g3),
+    .rst_n           (core_rst_n),
+    .freeze          (freeze),
+    .block_threshold (block_threshold),
+    .die_clear       (die_clear),
+    .die_clear_word  (die_clear_word),
+    .count_read      (count_read),
+    .count_word      (count_word),
+    .readback_request(readback_request[3]),
+    .readback_word   (readback_word),
+    .readback_done   (readback_done[3]),
+    .s2_valid        (s2_valid),
+    .s2_fail         (s2_fail[3]),
+    .reached         (reached[3]),
+    .s5_valid        (s5_valid),
+    .s5_slice        (s5_slice),
+    .kept            (kept_s5[3]),
+    .kept_q          (kept_q[3]),
+    .a_read          (count_a_read[3]),
+    .a_addr          (count_a_addr[3]),
+    .a_rdata         (count_a_rdata[3]),
+    .b_read          (count_b_read[3]),
+    .b_write         (count_b_write[3]),
+    .b_addr          (count_b_addr[3]),
+    .b_wdata         (count_b_wdata[3]),
+    .b_mask          (count_b_mask[3])
   );
 
   ra_alloc #(
@@ -687,11 +697,10 @@ module manus_ra #(
     .pool_group         (pool_group),
     .pool_index         (pool_index),
     .pool_data          (pool_data),
-    .count_read         (count_read),
-    .s5_valid           (s5_valid),
-    .readback_read      (readback_read),
+    .readback_request   (readback_request),
     .readback_word      (readback_word),
-    .count_capture      (count_capture),
+    .readback_done      (readback_done),
+    .count_rdata        (count_b_rdata),
     .badblock_read      (badblock_read),
     .badblock_write     (badblock_write),
     .badblock_addr      (badblock_addr),
@@ -837,12 +846,12 @@ module manus_ra #(
     .a_wdata(32'd0),
     .a_mask (32'd0),
     .a_rdata(count_a_rdata[0]),
-    .b_read (1'b0),
+    .b_read (count_b_read[0]),
     .b_write(count_b_write[0]),
     .b_addr (count_b_addr[0]),
     .b_wdata(count_b_wdata[0]),
     .b_mask (count_b_mask[0]),
-    .b_rdata()
+    .b_rdata(count_b_rdata[0])
   );
 
   ra_sram_2p_256x32 u_count_p1 (
@@ -854,12 +863,12 @@ module manus_ra #(
     .a_wdata(32'd0),
     .a_mask (32'd0),
     .a_rdata(count_a_rdata[1]),
-    .b_read (1'b0),
+    .b_read (count_b_read[1]),
     .b_write(count_b_write[1]),
     .b_addr (count_b_addr[1]),
     .b_wdata(count_b_wdata[1]),
     .b_mask (count_b_mask[1]),
-    .b_rdata()
+    .b_rdata(count_b_rdata[1])
   );
 
   ra_sram_2p_256x32 u_count_p2 (
@@ -871,12 +880,12 @@ module manus_ra #(
     .a_wdata(32'd0),
     .a_mask (32'd0),
     .a_rdata(count_a_rdata[2]),
-    .b_read (1'b0),
+    .b_read (count_b_read[2]),
     .b_write(count_b_write[2]),
     .b_addr (count_b_addr[2]),
     .b_wdata(count_b_wdata[2]),
     .b_mask (count_b_mask[2]),
-    .b_rdata()
+    .b_rdata(count_b_rdata[2])
   );
 
   ra_sram_2p_256x32 u_count_p3 (
@@ -888,12 +897,12 @@ module manus_ra #(
     .a_wdata(32'd0),
     .a_mask (32'd0),
     .a_rdata(count_a_rdata[3]),
-    .b_read (1'b0),
+    .b_read (count_b_read[3]),
     .b_write(count_b_write[3]),
     .b_addr (count_b_addr[3]),
     .b_wdata(count_b_wdata[3]),
     .b_mask (count_b_mask[3]),
-    .b_rdata()
+    .b_rdata(count_b_rdata[3])
   );
 
   // BAD-BLOCK TABLE

@@ -89,7 +89,7 @@ module ra_apb #(
   // REGISTERS
   logic [15:0] bit_threshold;
   logic [3:0]  block_threshold;
-  logic [4:0]  budget [8];
+  logic [7:0][4:0] budget;
   logic [9:0]  counter_select;
 
   // TRANSFER DECODE
@@ -223,7 +223,7 @@ module ra_apb #(
     if (cfg_snapshot) begin
       bit_threshold_hold <= bit_threshold;
       block_threshold_hold <= block_threshold;
-      budget_hold <= {budget[7], budget[6], budget[5], budget[4], budget[3], budget[2], budget[1], budget[0]};
+      budget_hold <= budget;
     end
   end
 

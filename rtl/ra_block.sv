@@ -72,11 +72,10 @@ module ra_block #(
   output logic [2:0]                pool_group,
   output logic [4:0]                pool_index,
   input  logic [8:0]                pool_data,
-  input  logic                      count_read,
-  input  logic                      s5_valid,
-  output logic [3:0]                readback_read,
+  output logic [3:0]                readback_request,
   output logic [7:0]                readback_word,
-  input  logic [3:0][31:0]          count_capture,
+  input  logic [3:0]                readback_done,
+  input  logic [3:0][31:0]          count_rdata,
 
   // BAD-BLOCK TABLE
   output logic                      badblock_read,
@@ -271,7 +270,6 @@ module ra_block #(
   typedef enum logic [2:0] {
     RB_IDLE,
     RB_COUNT,
-    RB_COUNT_WAIT,
     RB_COUNT_TAKE,
     RB_TABLE,
     RB_TABLE_TAKE,
@@ -280,7 +278,6 @@ module ra_block #(
 
   readback_state_t rb_state;
   logic            table_read;
-  logic            count_issue;
   logic [1:0]      count_plane;
   logic            is_table;
   logic            is_pool;
@@ -297,13 +294,13 @@ module ra_block #(
   assign pool_index = rb_addr[6:2];
   assign count_plane = rb_counter_select[9:8];
 
-  // A table read waits for the table write; a counter read takes a cycle without scan access
+  // A table read waits for the table write. A counter read is made by the lane on port B in a
+  // cycle without write-back.
   assign table_read = (rb_state == RB_TABLE) & ~bad_pending & (state == RUN);
-  assign count_issue = (rb_state == RB_COUNT) & ~freeze & ~count_read & ~s5_valid & (state == RUN);
 
   always_comb begin
     for (int plane = 0; plane < 4; plane++) begin
-      readback_read[plane] = count_issue & (count_plane == 2'(plane));
+      readback_request[plane] = (rb_state == RB_COUNT) & (count_plane == 2'(plane)) & (state == RUN);
     end
   end
 
@@ -335,7 +332,8 @@ module ra_block #(
           rb_error <= 1'b1;
         end
       end
-      RB_COUNT_TAKE: rb_data <= count_capture[count_plane];
+      // Port B keeps its output until the next readback, so this path has two cycles
+      RB_COUNT_TAKE: rb_data <= count_rdata[count_plane];
       RB_TABLE_TAKE: rb_data <= badblock_rdata;
       default: ;
     endcase
@@ -363,12 +361,7 @@ module ra_block #(
         RB_COUNT: begin
           if (state != RUN) begin
             rb_state <= RB_DONE;
-          end else if (count_issue) begin
-            rb_state <= RB_COUNT_WAIT;
-          end
-        end
-        RB_COUNT_WAIT: begin
-          if (!freeze) begin
+          end else if (readback_done[count_plane]) begin
             rb_state <= RB_COUNT_TAKE;
           end
         end

@@ -7,12 +7,14 @@ module ra_count_lane (
   input  logic        die_clear,
   input  logic [7:0]  die_clear_word,
 
-  // S1 READ AND READBACK READ
+  // S1 READ
   input  logic        count_read,
   input  logic [7:0]  count_word,
-  input  logic        readback_read,
+
+  // READBACK ON PORT B
+  input  logic        readback_request,
   input  logic [7:0]  readback_word,
-  output logic [31:0] capture,
+  output logic        readback_done,
 
   // S2 BITMAP BITS
   input  logic        s2_valid,
@@ -25,11 +27,13 @@ module ra_count_lane (
   input  logic        s5_valid,
   input  logic [7:0]  s5_slice,
   input  logic        kept,
+  input  logic        kept_q,
 
   // COUNTER MACRO
   output logic        a_read,
   output logic [7:0]  a_addr,
   input  logic [31:0] a_rdata,
+  output logic        b_read,
   output logic        b_write,
   output logic [7:0]  b_addr,
   output logic [31:0] b_wdata,
@@ -37,10 +41,11 @@ module ra_count_lane (
 );
 
   // READ AND CAPTURE
-  logic pending;
+  logic        pending;
+  logic [31:0] capture;
 
-  assign a_read = count_read | readback_read;
-  assign a_addr = readback_read ? readback_word : count_word;
+  assign a_read = count_read;
+  assign a_addr = count_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,8 +119,28 @@ module ra_count_lane (
   end
 
   assign b_write = die_clear | (s5_valid & kept & (s5_fail != 8'd0) & ~freeze);
-  assign b_addr = die_clear ? die_clear_word : s5_slice;
+  assign b_addr = die_clear ? die_clear_word : (b_read ? readback_word : s5_slice);
   assign b_wdata = die_clear ? 32'd0 : s5_word;
   assign b_mask = die_clear ? 32'hffff_ffff : nibble_mask;
+
+  // READBACK
+  // Port B is free unless S5 writes back. Only registered S5 signals are used, so slice 0,
+  // whose kept bit comes from the retire compare of the same cycle, counts as busy. A kept
+  // plane fails in at most SPARES columns of a group, so every group of a scan has free cycles.
+  logic port_busy;
+  logic readback_wait;
+
+  assign port_busy = s5_valid & (s5_fail != 8'd0) & ~freeze & ((s5_slice == 8'd0) | kept_q);
+  assign b_read = readback_wait & ~port_busy & ~die_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readback_wait <= 1'b0;
+      readback_done <= 1'b0;
+    end else begin
+      readback_wait <= readback_request & ~readback_done & ~b_read;
+      readback_done <= readback_request & (readback_done | b_read);
+    end
+  end
 
 endmodule

@@ -32,7 +32,7 @@ module ra_egress (
 );
 
   localparam int VERDICTS = 4;
-  localparam int SLICES = 8;
+  localparam int SLICES = 32;                 // worst burst with res_ready high needs SPARES + 1
 
   // VERDICT QUEUE
   logic [VERDICTS-1:0][11:0] verdict_block;
@@ -67,9 +67,9 @@ module ra_egress (
   logic [SLICES-1:0][7:0]  spare_slice;
   logic [SLICES-1:0][7:0]  spare_mask;
   logic [SLICES-1:0][4:0]  spare_index;
-  logic [2:0]              spare_head;
-  logic [2:0]              spare_tail;
-  logic [3:0]              spare_count;
+  logic [4:0]              spare_head;
+  logic [4:0]              spare_tail;
+  logic [5:0]              spare_count;
   logic [7:0]              head_mask;
   logic [2:0]              head_column;
   logic                    head_single;
@@ -93,7 +93,7 @@ module ra_egress (
 
   assign load = ~res_valid | res_ready;
   assign verdict_pop = load & verdict_ready;
-  assign spare_take = load & ~verdict_ready & (spare_count != 4'd0);
+  assign spare_take = load & ~verdict_ready & (spare_count != 6'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -104,7 +104,7 @@ module ra_egress (
         res_valid <= 1'b1;
         res_data <= {2'b01, 10'd0, verdict_late[verdict_head], verdict_retired[verdict_head],
                      verdict_block[verdict_head]};
-      end else if (spare_count != 4'd0) begin
+      end else if (spare_count != 6'd0) begin
         res_valid <= 1'b1;
         res_data <= {2'b10, 2'b00, spare_index[spare_head], spare_slice[spare_head], head_column,
                      spare_block[spare_head]};
@@ -150,15 +150,15 @@ module ra_egress (
       spare_slice <= '0;
       spare_mask <= '0;
       spare_index <= '0;
-      spare_head <= 3'd0;
-      spare_tail <= 3'd0;
-      spare_count <= 4'd0;
+      spare_head <= 5'd0;
+      spare_tail <= 5'd0;
+      spare_count <= 6'd0;
     end else begin
       if (spare_take) begin
         spare_mask[spare_head] <= head_mask & ~(8'd1 << head_column);
         spare_index[spare_head] <= spare_index[spare_head] + 5'd1;
         if (head_single) begin
-          spare_head <= spare_head + 3'd1;
+          spare_head <= spare_head + 5'd1;
         end
       end
       if (push_valid) begin
@@ -166,9 +166,9 @@ module ra_egress (
         spare_slice[spare_tail] <= push_slice;
         spare_mask[spare_tail] <= push_assigned;
         spare_index[spare_tail] <= push_index;
-        spare_tail <= spare_tail + 3'd1;
+        spare_tail <= spare_tail + 5'd1;
       end
-      spare_count <= spare_count + {3'd0, push_valid} - {3'd0, spare_take & head_single};
+      spare_count <= spare_count + {5'd0, push_valid} - {5'd0, spare_take & head_single};
     end
   end
 
@@ -179,10 +179,10 @@ module ra_egress (
     if (!rst_n) begin
       freeze <= 1'b0;
     end else begin
-      freeze <= spare_count + {3'd0, push_valid} >= 4'(SLICES);
+      freeze <= spare_count + {5'd0, push_valid} >= 6'(SLICES);
     end
   end
 
-  assign idle = (verdict_count == 3'd0) & (spare_count == 4'd0) & ~res_valid;
+  assign idle = (verdict_count == 3'd0) & (spare_count == 6'd0) & ~res_valid;
 
 endmodule

@@ -370,7 +370,9 @@ module ra_record (
       logic [8:0]  selected;
       logic [8:0]  updated;
       logic [8:0]  group7;
+      logic [7:0][8:0] count;                  // this set's and plane's tallies
 
+      assign tally[set][plane] = count;
       assign counts_here = r2_counts & (r2_buffer == 1'(set)) & (r2_plane == 2'(plane));
 
       always_comb begin
@@ -389,22 +391,22 @@ module ra_record (
       end
 
       assign hit = counts_here | (r2_act & r2_notice & (r2_buffer == 1'(set)) & (notice_count[plane] != 4'd0));
-      assign selected = tally[set][plane][r2_group];
+      assign selected = count[r2_group];
       assign updated = r2_notice ? selected - {5'd0, notice_count[plane]} : selected + 9'd1;
-      assign group7 = (hit && r2_group == 3'd7) ? updated : tally[set][plane][7];
+      assign group7 = (hit && r2_group == 3'd7) ? updated : count[7];
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          tally[set][plane] <= '0;
+          count <= '0;
           flags <= 48'd0;
         end else if (clear_all || clear_set[set]) begin
-          tally[set][plane] <= '0;
+          count <= '0;
           flags <= 48'd0;
         end else begin
           if (hit && r2_group != 3'd7) begin
-            tally[set][plane][r2_group] <= updated;
+            count[r2_group] <= updated;
           end
-          tally[set][plane][7] <= group7 - {5'd0, window_count};
+          count[7] <= group7 - {5'd0, window_count};
           if (counts_here && r2_window) begin
             flags[r2_window_index] <= 1'b1;
           end
