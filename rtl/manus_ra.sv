@@ -1,6 +1,6 @@
 // Manus-RA column-redundancy and bad-block analysis engine.
 module manus_ra #(
-  parameter int SPARES = 16
+  parameter int SPARES = 24
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

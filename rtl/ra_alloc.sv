@@ -1,6 +1,6 @@
 // Spare allocator: union over planes, has-spare filter, free counts, pools and notices.
 module ra_alloc #(
-  parameter int SPARES = 16
+  parameter int SPARES = 24
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -1,6 +1,6 @@
 // APB register slave and every crossing between pclk and clk_core.
 module ra_apb #(
-  parameter int SPARES = 16
+  parameter int SPARES = 24
 ) (
   // PCLK DOMAIN
   input  logic        pclk,

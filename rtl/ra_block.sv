@@ -1,6 +1,6 @@
 // Block control: die start, configuration, retire decision, bad-block table and readback.
 module ra_block #(
-  parameter int SPARES = 16
+  parameter int SPARES = 24
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
