@@ -185,7 +185,8 @@ module manus_ra #(
   );
 
   // CORE SIGNALS
-  logic                      freeze;
+  logic                      freeze_next;
+  logic [3:0]                freeze_group;             // one copy per clock group
   logic [15:0]               bit_threshold;
   logic [3:0]                block_threshold;
   logic [7:0][4:0]           budget;
@@ -363,7 +364,7 @@ module manus_ra #(
     .in_column        (in_column),
     .in_marks         (in_marks),
     .in_last          (in_last),
-    .freeze           (freeze),
+    .freeze           (freeze_group[1]),
     .scan_busy        (scan_busy),
     .verdict_full     (verdict_full),
     .clear_set        (clear_set),
@@ -426,7 +427,7 @@ module manus_ra #(
   ra_scan u_scan (
     .clk              (core_clock_g1),
     .rst_n            (core_rst_n),
-    .freeze           (freeze),
+    .freeze           (freeze_group[1]),
     .start_valid      (scan_start),
     .start_buffer     (end_buffer),
     .start_block      (end_block),
@@ -471,7 +472,7 @@ module manus_ra #(
   ra_count_lane u_count_lane0 (
     .clk             (core_clock_g0),
     .rst_n           (core_rst_n),
-    .freeze          (freeze),
+    .freeze          (freeze_group[0]),
     .block_threshold (block_threshold),
     .die_clear       (die_clear),
     .die_clear_word  (die_clear_word),
@@ -500,7 +501,7 @@ module manus_ra #(
   ra_count_lane u_count_lane1 (
     .clk             (core_clock_g1),
     .rst_n           (core_rst_n),
-    .freeze          (freeze),
+    .freeze          (freeze_group[1]),
     .block_threshold (block_threshold),
     .die_clear       (die_clear),
     .die_clear_word  (die_clear_word),
@@ -529,7 +530,7 @@ module manus_ra #(
   ra_count_lane u_count_lane2 (
     .clk             (core_clock_g2),
     .rst_n           (core_rst_n),
-    .freeze          (freeze),
+    .freeze          (freeze_group[2]),
     .block_threshold (block_threshold),
     .die_clear       (die_clear),
     .die_clear_word  (die_clear_word),
@@ -558,7 +559,7 @@ module manus_ra #(
   ra_count_lane u_count_lane3 (
     .clk             (core_clock_g3),
     .rst_n           (core_rst_n),
-    .freeze          (freeze),
+    .freeze          (freeze_group[3]),
     .block_threshold (block_threshold),
     .die_clear       (die_clear),
     .die_clear_word  (die_clear_word),
@@ -589,7 +590,7 @@ module manus_ra #(
   ) u_alloc (
     .clk            (core_clock_g2),
     .rst_n          (core_rst_n),
-    .freeze         (freeze),
+    .freeze         (freeze_group[2]),
     .clear_all      (clear_all),
     .free_load      (free_load),
     .budget         (budget),
@@ -680,7 +681,7 @@ module manus_ra #(
     .verdict_room_next  (verdict_room_next),
     .scan_start         (scan_start),
     .last_ok            (last_ok),
-    .freeze             (freeze),
+    .freeze             (freeze_group[2]),
     .tally              (tally),
     .free               (free),
     .s4_first           (s4_first),
@@ -709,6 +710,41 @@ module manus_ra #(
     .badblock_rdata     (badblock_rdata)
   );
 
+  // FREEZE COPIES
+  // The freeze enable reaches every solver and record stage across the length of the block,
+  // so each clock group registers its own copy next to its loads.
+  always_ff @(posedge core_clock_g0 or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      freeze_group[0] <= 1'b0;
+    end else begin
+      freeze_group[0] <= freeze_next;
+    end
+  end
+
+  always_ff @(posedge core_clock_g1 or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      freeze_group[1] <= 1'b0;
+    end else begin
+      freeze_group[1] <= freeze_next;
+    end
+  end
+
+  always_ff @(posedge core_clock_g2 or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      freeze_group[2] <= 1'b0;
+    end else begin
+      freeze_group[2] <= freeze_next;
+    end
+  end
+
+  always_ff @(posedge core_clock_g3 or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      freeze_group[3] <= 1'b0;
+    end else begin
+      freeze_group[3] <= freeze_next;
+    end
+  end
+
   ra_egress u_egress (
     .clk              (core_clock_g2),
     .rst_n            (core_rst_n),
@@ -725,7 +761,7 @@ module manus_ra #(
     .push_slice       (push_slice),
     .push_assigned    (push_assigned),
     .push_index       (push_index),
-    .freeze           (freeze),
+    .freeze_next      (freeze_next),
     .res_valid        (res_valid),
     .res_ready        (res_ready),
     .res_data         (res_data),

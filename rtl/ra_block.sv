@@ -272,12 +272,14 @@ module ra_block #(
     RB_COUNT,
     RB_COUNT_TAKE,
     RB_TABLE,
+    RB_TABLE_CAPTURE,
     RB_TABLE_TAKE,
     RB_DONE
   } readback_state_t;
 
   readback_state_t rb_state;
   logic            table_read;
+  logic [31:0]     table_capture;             // table read data, registered at the macro
   logic [1:0]      count_plane;
   logic            is_table;
   logic            is_pool;
@@ -334,7 +336,7 @@ module ra_block #(
       end
       // Port B keeps its output until the next readback, so this path has two cycles
       RB_COUNT_TAKE: rb_data <= count_rdata[count_plane];
-      RB_TABLE_TAKE: rb_data <= badblock_rdata;
+      RB_TABLE_TAKE: rb_data <= table_capture;
       default: ;
     endcase
   end
@@ -369,9 +371,10 @@ module ra_block #(
           if (state != RUN) begin
             rb_state <= RB_DONE;
           end else if (table_read) begin
-            rb_state <= RB_TABLE_TAKE;
+            rb_state <= RB_TABLE_CAPTURE;
           end
         end
+        RB_TABLE_CAPTURE: rb_state <= RB_TABLE_TAKE;
         RB_COUNT_TAKE, RB_TABLE_TAKE: rb_state <= RB_DONE;
         RB_DONE: begin
           rb_ack <= 1'b1;
@@ -379,6 +382,14 @@ module ra_block #(
         end
         default: rb_state <= RB_IDLE;
       endcase
+    end
+  end
+
+  // The table sits at the east edge, far from the readback register, and its clock-to-output
+  // leaves too little of the cycle to cross the block, so the word is captured first.
+  always_ff @(posedge clk) begin
+    if (rb_state == RB_TABLE_CAPTURE) begin
+      table_capture <= badblock_rdata;
     end
   end
 

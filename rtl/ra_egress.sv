@@ -21,7 +21,7 @@ module ra_egress (
   input  logic [7:0]  push_slice,
   input  logic [7:0]  push_assigned,
   input  logic [4:0]  push_index,
-  output logic        freeze,
+  output logic        freeze_next,
 
   // RESULT PINS
   output logic        res_valid,
@@ -174,14 +174,9 @@ module ra_egress (
 
   // FREEZE
   // The solver stops when the queue could not take the slice now at S5. Pops are left out
-  // so that res_ready does not reach the freeze tree.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      freeze <= 1'b0;
-    end else begin
-      freeze <= spare_count + {5'd0, push_valid} >= 6'(SLICES);
-    end
-  end
+  // so that res_ready does not reach the freeze tree. The top registers one copy of the
+  // enable per clock group.
+  assign freeze_next = spare_count + {5'd0, push_valid} >= 6'(SLICES);
 
   assign idle = (verdict_count == 3'd0) & (spare_count == 6'd0) & ~res_valid;
 
