@@ -1,0 +1,50 @@
+Manus-RA runs
+=============
+
+Every run that decided something has a record beside this table. Timing is the slow corner
+(1.08 V, 125 C) in the ``func`` mode with 5% derates, estimated from placement unless the stage
+says otherwise. Hold is the fast corner. Area is standard cells, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - place-01
+     - e90ccfd
+     - global placement
+     - -0.394
+     - -7.81
+     - -0.55
+     - not run
+     - not run
+     - 465,000
+     - ``place_01.rst``
+   * - place-02a
+     - b56aba2
+     - detailed placement
+     - -0.746
+     - -44.28
+     - -0.456
+     - not run
+     - not run
+     - 586,764
+     - ``place_02.rst``
+   * - place-02b
+     - 7e4a457
+     - detailed placement
+     - -0.357
+     - -4.44
+     - -0.447
+     - not run
+     - not run
+     - 650,568
+     - ``place_02.rst``
