@@ -18,7 +18,7 @@ include flow/flow.mk
 # CI
 test: ci
 
-ci: model-test cases-check bench-signoff place check-floorplan early
+ci: model-test cases-check xcheck bench-signoff place check-floorplan shift-sim-place early
 
 lock:
 	signoff lock

@@ -16,6 +16,7 @@ CENTRE_SLACK = 5.0
 TAP_SLACK = 5.0
 CHAINS = 16
 CHAIN_SPREAD = 0.05
+GATE_SLACK = 0.15
 
 NORTH = ["u_bitmap0_p01", "u_bitmap1_p01", "u_spare_rec", "u_spare_sol", "u_bitmap0_p23", "u_bitmap1_p23"]
 SOUTH = ["u_count_p0", "u_count_p1", "u_count_p2", "u_count_p3"]
@@ -61,31 +62,67 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def trace_chain(block, term):
-    # Follow a scan input through buffers and lockup latches to scan_out.
-    length = 0
-    net = term.getNet()
-    seen = set()
-    while net is not None and net.getName() not in seen:
-        seen.add(net.getName())
-        if any(bterm.getIoType() == "OUTPUT" for bterm in net.getBTerms()):
-            return length
-        step = None
-        for iterm in net.getITerms():
-            if iterm.isInputSignal() and iterm.getMTerm().getName() in ("SCD", "A", "D"):
-                master = iterm.getInst().getMaster().getName()
-                if iterm.getMTerm().getName() == "SCD":
-                    step = iterm.getInst()
-                    length += 1
-                    break
-                if re.match(r"sg13g2_(buf|dllrq|dlygate)", master):
-                    step = iterm.getInst()
-                    break
-        if step is None:
-            return None
-        outputs = [iterm for iterm in step.getITerms() if iterm.isOutputSignal()]
-        net = outputs[0].getNet() if outputs else None
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getInst()
     return None
+
+
+def clock_source(inst):
+    # Follow a clock pin up through the tree's buffers to its group gate.
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(64):
+        source = driver(net) if net else None
+        if source is None:
+            return None
+        if source.getMaster().getName().startswith("sg13g2_slgcp"):
+            return source.getName().split(".")[0]
+        inputs = [iterm for iterm in source.getITerms() if iterm.isInputSignal()]
+        if not re.match(r"sg13g2_(buf|inv)", source.getMaster().getName()) or len(inputs) != 1:
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
+def trace_chain(block, index):
+    # Walk from scan_in to scan_out, searching through buffers, delay cells and
+    # lockup latches, since a flop's output also feeds its functional loads.
+    target = block.findBTerm(f"scan_out[{index}]")
+    start = block.findBTerm(f"scan_in[{index}]")
+    if target is None or start is None or start.getNet() is None:
+        return [], []
+    net = start.getNet()
+    flops, latches = [], []
+    while True:
+        stack = [(net, 0, [])]
+        found = None
+        while stack and found is None:
+            current, depth, passed = stack.pop()
+            if target.getNet() is not None and current.getName() == target.getNet().getName():
+                return flops, latches
+            for iterm in current.getITerms():
+                if iterm.isInputSignal() and iterm.getMTerm().getName() == "SCD":
+                    found = (iterm.getInst(), passed)
+                    break
+            if found is None and depth < 8:
+                for iterm in current.getITerms():
+                    master = iterm.getInst().getMaster().getName()
+                    if iterm.isInputSignal() and iterm.getMTerm().getName() in ("A", "D") \
+                            and re.match(r"sg13g2_(buf|dlygate|dllrq)", master):
+                        outputs = [out for out in iterm.getInst().getITerms() if out.isOutputSignal() and out.getNet()]
+                        if outputs:
+                            step = passed + [iterm.getInst()] if master.startswith("sg13g2_dllrq") else passed
+                            stack.append((outputs[0].getNet(), depth + 1, step))
+        if found is None or found[0].getName() in {flop.getName() for flop in flops[-1:]}:
+            return [], []
+        inst, passed = found
+        if passed and flops:
+            latches.append((len(flops), passed))
+        flops.append(inst)
+        net = inst.findITerm("Q").getNet()
+        if net is None or len(flops) > 100000:
+            return [], []
 
 
 def main():
@@ -223,19 +260,45 @@ def main():
     # SCAN CHAINS
     scan_flops = [inst for inst in kept if inst.getMaster().getName().startswith("sg13g2_sdf")]
     if not scan_flops:
-        print("note  no scan flops yet, chains not checked")
+        check(False, "scan flops inserted")
     else:
         lengths = []
         for index in range(CHAINS):
-            term = block.findBTerm(f"scan_in[{index}]")
-            length = trace_chain(block, term) if term else None
-            check(length is not None, f"chain {index} runs from scan_in to scan_out ({length} flops)")
-            if length:
-                lengths.append(length)
+            flops, latches = trace_chain(block, index)
+            check(bool(flops), f"chain {index} runs from scan_in to scan_out ({len(flops)} flops)")
+            if not flops:
+                continue
+            lengths.append(len(flops))
+            gates = [clock_source(inst) for inst in flops]
+            allowed = {f"u_core_gate{index // 4}"} | ({"u_apb_gate"} if index // 4 == 1 else set())
+            strays = [inst.getName() for inst, gate in zip(flops, gates) if gate not in allowed]
+            check(not strays, f"chain {index} stays in shift group {index // 4}"
+                  f"{' (' + strays[0] + ')' if strays else ''}")
+            changes = [position for position in range(1, len(flops)) if gates[position] != gates[position - 1]]
+            latched = {position for position, _ in latches}
+            check(set(changes) <= latched, f"chain {index} has a lockup latch at each of its {len(changes)} tree changes")
+            check("first_stage" not in flops[-1].getName(), f"chain {index} does not end on a synchronizer first stage")
         if lengths:
             spread = (max(lengths) - min(lengths)) / max(lengths)
             check(spread <= CHAIN_SPREAD, f"chain lengths {min(lengths)} to {max(lengths)} within 5%")
             check(sum(lengths) == len(scan_flops), f"{sum(lengths)} of {len(scan_flops)} scan flops on chains")
+        phase = [inst.getName() for inst in scan_flops if inst.getName().startswith("u_shift_phase.")]
+        check(not phase, "shift-phase counter outside the chains")
+
+        # GROUP GATES
+        sources = [(clock_source(inst), (inst.getBBox().xMin() + inst.getBBox().xMax()) / 2) for inst in scan_flops]
+        for group in range(4):
+            gate = block.findInst(f"u_core_gate{group}.u_gate")
+            members = [x for source, x in sources if source == f"u_core_gate{group}"]
+            if gate is None or not members:
+                check(False, f"u_core_gate{group} drives a shift group")
+                continue
+            # The quarter's width is taken between the 5th and 95th percentiles of its flops.
+            members.sort()
+            low, middle, high = (members[len(members) * share // 20] for share in (1, 10, 19))
+            centre = (gate.getBBox().xMin() + gate.getBBox().xMax()) / 2
+            offset = abs(centre - middle) / (high - low)
+            check(offset < GATE_SLACK, f"u_core_gate{group} at the centre of its quarter ({100 * offset:.0f}% of its width off)")
 
     print(f"{len(failures)} failures")
     sys.exit(1 if failures else 0)

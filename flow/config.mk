@@ -63,20 +63,37 @@ export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MANUS_FLOW_DIR)/scan_stitch.tcl
+# The flow places again from scratch after the stitch, so the group gates are
+# put back at the centres of their quarters after that placement.
+export POST_GLOBAL_PLACE_TCL = $(MANUS_FLOW_DIR)/scan_gates.tcl
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree, so leaves are clustered by 8 at
-# most and the root is buffered every 100 um.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# most and the trunk is buffered every 100 um. CTS_ARGS replaces the flow's
+# own CTS_* settings, so the clustering is repeated here as flags.
+# The tree is built without obstruction awareness. Routed around the macro
+# halos, its branches took detours that spread the register arrivals over
+# 1.37 ns. Built straight and legalized, they spread over 0.41 ns, and no
+# buffer moved more than 45 um.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -no_obstruction_aware
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MANUS_FLOW_DIR)/post_cts.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(MANUS_FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MANUS_FLOW_DIR)/post_global_route.tcl
+# Antennas are repaired in POST_GLOBAL_ROUTE_TCL with a margin, in place of
+# the flow's own round.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export PRE_DETAIL_ROUTE_TCL = $(MANUS_FLOW_DIR)/pre_detail_route.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export OR_SEED = 42
 
 # FINISHING
-export SKIP_REPORT_METRICS ?= 0
+# test_mode selects the clock ahead of the port delays' reference pins, and
+# the flow's own timing report then never ends. Sign-off times every mode.
+export SKIP_REPORT_METRICS ?= 1

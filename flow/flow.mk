@@ -70,3 +70,24 @@ flow-images: $(FLOW_RESULTS)/3_place.odb
 	  IMAGE_LYP=$(IHP_PLATFORM)/sg13g2.lyp \
 	  IMAGE_LEFS="$(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(wildcard $(SRAM_LEF_DIR)/RM_IHPSG13_*P_*_c2_bm_bist.lef)" \
 	  QT_QPA_PLATFORM=offscreen klayout -zz -r flow/place_image.py
+
+# SCAN
+# Scan flops are swapped in by the floorplan's hook, the chains stitched by
+# the first placement step's hook and the group gates placed again after
+# global placement, so both stages follow those scripts.
+$(FLOW_RESULTS)/2_floorplan.odb: flow/scan_replace.tcl
+$(FLOW_RESULTS)/3_place.odb: flow/scan_stitch.tcl flow/scan_gates.tcl
+
+$(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb
+	echo "read_db $<; write_verilog $@" | openroad -no_init -exit
+
+.PHONY: shift-sim shift-sim-place xcheck
+
+shift-sim: $(FLOW_RESULTS)/6_final.v
+	$(PYTHON) tests/scan/shift_sim.py $< --work $(FLOW_BUILD)/shift_sim/final
+
+shift-sim-place: $(FLOW_RESULTS)/3_place.v
+	$(PYTHON) tests/scan/shift_sim.py $< --work $(FLOW_BUILD)/shift_sim/place
+
+xcheck:
+	$(PYTHON) tests/xcheck/xcheck.py --work $(BUILD)/xcheck
