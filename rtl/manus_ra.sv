@@ -321,6 +321,7 @@ module manus_ra #(
   logic [3:0][31:0]          count_a_rdata;
   logic [3:0]                count_b_read;
   logic [3:0][31:0]          count_b_rdata;
+  logic [3:0][31:0]          count_readback_data;
   logic [3:0]                count_b_write;
   logic [3:0][7:0]           count_b_addr;
   logic [3:0][31:0]          count_b_wdata;
@@ -481,6 +482,7 @@ module manus_ra #(
     .readback_request(readback_request[0]),
     .readback_word   (readback_word),
     .readback_done   (readback_done[0]),
+    .readback_data   (count_readback_data[0]),
     .s2_valid        (s2_valid),
     .s2_fail         (s2_fail[0]),
     .reached         (reached[0]),
@@ -495,7 +497,8 @@ module manus_ra #(
     .b_write         (count_b_write[0]),
     .b_addr          (count_b_addr[0]),
     .b_wdata         (count_b_wdata[0]),
-    .b_mask          (count_b_mask[0])
+    .b_mask          (count_b_mask[0]),
+    .b_rdata         (count_b_rdata[0])
   );
 
   ra_count_lane u_count_lane1 (
@@ -510,6 +513,7 @@ module manus_ra #(
     .readback_request(readback_request[1]),
     .readback_word   (readback_word),
     .readback_done   (readback_done[1]),
+    .readback_data   (count_readback_data[1]),
     .s2_valid        (s2_valid),
     .s2_fail         (s2_fail[1]),
     .reached         (reached[1]),
@@ -524,7 +528,8 @@ module manus_ra #(
     .b_write         (count_b_write[1]),
     .b_addr          (count_b_addr[1]),
     .b_wdata         (count_b_wdata[1]),
-    .b_mask          (count_b_mask[1])
+    .b_mask          (count_b_mask[1]),
+    .b_rdata         (count_b_rdata[1])
   );
 
   ra_count_lane u_count_lane2 (
@@ -539,6 +544,7 @@ module manus_ra #(
     .readback_request(readback_request[2]),
     .readback_word   (readback_word),
     .readback_done   (readback_done[2]),
+    .readback_data   (count_readback_data[2]),
     .s2_valid        (s2_valid),
     .s2_fail         (s2_fail[2]),
     .reached         (reached[2]),
@@ -553,7 +559,8 @@ module manus_ra #(
     .b_write         (count_b_write[2]),
     .b_addr          (count_b_addr[2]),
     .b_wdata         (count_b_wdata[2]),
-    .b_mask          (count_b_mask[2])
+    .b_mask          (count_b_mask[2]),
+    .b_rdata         (count_b_rdata[2])
   );
 
   ra_count_lane u_count_lane3 (
@@ -568,6 +575,7 @@ module manus_ra #(
     .readback_request(readback_request[3]),
     .readback_word   (readback_word),
     .readback_done   (readback_done[3]),
+    .readback_data   (count_readback_data[3]),
     .s2_valid        (s2_valid),
     .s2_fail         (s2_fail[3]),
     .reached         (reached[3]),
@@ -582,7 +590,8 @@ module manus_ra #(
     .b_write         (count_b_write[3]),
     .b_addr          (count_b_addr[3]),
     .b_wdata         (count_b_wdata[3]),
-    .b_mask          (count_b_mask[3])
+    .b_mask          (count_b_mask[3]),
+    .b_rdata         (count_b_rdata[3])
   );
 
   ra_alloc #(
@@ -701,7 +710,7 @@ module manus_ra #(
     .readback_request   (readback_request),
     .readback_word      (readback_word),
     .readback_done      (readback_done),
-    .count_rdata        (count_b_rdata),
+    .count_rdata        (count_readback_data),
     .badblock_read      (badblock_read),
     .badblock_write     (badblock_write),
     .badblock_addr      (badblock_addr),

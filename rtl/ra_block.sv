@@ -334,7 +334,7 @@ module ra_block #(
           rb_error <= 1'b1;
         end
       end
-      // Port B keeps its output until the next readback, so this path has two cycles
+      // The lane holds the word it read until the next readback
       RB_COUNT_TAKE: rb_data <= count_rdata[count_plane];
       RB_TABLE_TAKE: rb_data <= table_capture;
       default: ;

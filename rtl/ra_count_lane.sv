@@ -15,6 +15,7 @@ module ra_count_lane (
   input  logic        readback_request,
   input  logic [7:0]  readback_word,
   output logic        readback_done,
+  output logic [31:0] readback_data,
 
   // S2 BITMAP BITS
   input  logic        s2_valid,
@@ -37,7 +38,8 @@ module ra_count_lane (
   output logic        b_write,
   output logic [7:0]  b_addr,
   output logic [31:0] b_wdata,
-  output logic [31:0] b_mask
+  output logic [31:0] b_mask,
+  input  logic [31:0] b_rdata
 );
 
   // READ AND CAPTURE
@@ -129,6 +131,7 @@ module ra_count_lane (
   // plane fails in at most SPARES columns of a group, so every group of a scan has free cycles.
   logic port_busy;
   logic readback_wait;
+  logic read_issued;                          // port B read in the previous cycle
 
   assign port_busy = s5_valid & (s5_fail != 8'd0) & ~freeze & ((s5_slice == 8'd0) | kept_q);
   assign b_read = readback_wait & ~port_busy & ~die_clear;
@@ -137,9 +140,19 @@ module ra_count_lane (
     if (!rst_n) begin
       readback_wait <= 1'b0;
       readback_done <= 1'b0;
+      read_issued <= 1'b0;
     end else begin
       readback_wait <= readback_request & ~readback_done & ~b_read;
       readback_done <= readback_request & (readback_done | b_read);
+      read_issued <= b_read;
+    end
+  end
+
+  // The word is registered at the macro, because the south row is far from the readback
+  // register and the macro's output comes late in the cycle.
+  always_ff @(posedge clk) begin
+    if (read_issued) begin
+      readback_data <= b_rdata;
     end
   end
 
