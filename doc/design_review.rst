@@ -159,8 +159,8 @@ follow from the spare queue's fill and its drain of one word a cycle.
        spare queue then holds up to 15 pending slices and freezes for 9 cycles. The ingress
        stalls 9 cycles beyond the notices, and the verdict comes at +274, over the 270 bound.
      - high
-     - The spare queue holds ``SPARES + 4`` slice entries, so it fills only while ``res_ready``
-       is low.
+     - The spare queue holds 32 slice entries, so it fills only while ``res_ready`` is low
+       (a cycle model peaks at ``SPARES + 1``).
      - planned: ``test=latency`` with this pattern, stall cycles against notice slices and the
        verdict latency
    * - 2
@@ -168,8 +168,8 @@ follow from the spare queue's fill and its drain of one word a cycle.
        in every cycle, so a COUNTER_DATA read that waits for a cycle without either never
        completes and ``apb_pready`` stays low until the records pause.
      - medium
-     - The readback reads port B of the selected counter macro in the first cycle without a
-       write-back to it.
+     - The readback reads port B of the selected counter macro in a cycle without a write-back
+       to it, and the lane registers the word.
      - planned: ``test=apb`` reading COUNTER_DATA during ``test=hidden`` traffic, with a bound
        on the wait
    * - 3

@@ -385,7 +385,8 @@ one ``clk_core`` edge between the request and the answer:
 * A POOL entry is 0 or its final value.
 * COUNTER_DATA returns the selected word after some block, resolved between the request and the
   answer or before. A word's eight counters are written in one cycle, so no mix appears. The
-  read takes port B of the counter macro in the first cycle without a write-back to it.
+  read takes port B of the counter macro in a cycle in which the scan writes no word of that
+  plane back, which comes within about 50 cycles while scans run back to back.
 * A BAD_BLOCK word returns the table after some block, as for COUNTER_DATA.
 
 Where requests meet

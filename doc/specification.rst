@@ -308,8 +308,10 @@ ingress then holds records in its skid buffer and ``rec_ready`` falls.
 The queue must fill only while ``res_ready`` is low. With ``res_ready`` high it drains one word
 a cycle, and the worst burst is a group that assigns its last spares eight to a slice followed
 by the next group assigning one spare in each of its first slices. Such a burst leaves at most
-``SPARES`` slices pending, and verdicts can take two output cycles meanwhile. The spare queue
-therefore has ``SPARES + 4`` entries, which also covers the slice entering at S5.
+``SPARES`` slices pending, and verdicts can take output cycles meanwhile. A cycle model of the
+queue with the one-cycle push lag and four verdict slots peaks at ``SPARES + 1`` entries (25 at
+``SPARES`` = 24). The spare queue has 32 entries, so it freezes only while ``res_ready`` is
+low, at every ``SPARES`` from 12 to 24.
 
 Block sequencing
 ----------------
