@@ -98,7 +98,7 @@ class Case:
             self.record(plane, number, column, bit_count, last=position == len(tail) - 1)
 
     # READBACK
-    def checkpoint(self, counters=()):
+    def checkpoint(self, counters=(), every_counter=False):
         model = self.model
         operations = [(READ, address, model.apb_read(address)[0]) for address in (STATUS, FREE_LO, FREE_HI)]
         words = {block // 8 for block in self.touched}
@@ -116,6 +116,8 @@ class Case:
                        if model.counters[plane][column]})
         full = sorted({(plane, column >> 3) for plane in range(PLANES) for column in range(2048)
                        if model.counters[plane][column] == 15})
+        if every_counter:
+            selected |= set(busy)
         selected |= set(self.random.sample(busy, min(6, len(busy))))
         selected |= set(full[:2])
         for plane, slice_index in sorted(selected):
@@ -300,6 +302,61 @@ def notice(spares):
     return case
 
 
+# FINAL-WINDOW FLAGS OF EVERY SLICE, SET AND PLANE
+def window(spares):
+    case = Case("window", spares, 17)
+    rng = case.random
+    number = 1100
+    free = 2
+    for parity in range(2):
+        for index in range(6):
+            target_slice = 250 + index
+            targets = [8 * target_slice + bit for bit in range(8)]
+            budgets = [spares] * 5 + [8, spares, len(targets) + free]
+            case.configure(block_threshold=2, budgets=budgets)
+            case.die_start()
+            for _ in range(parity):
+                case.block(number, [(3, 5, 5)])
+                number += 1
+            case.block(number, [(0, column, 5) for column in targets], filler=250)
+            case.block(number + 1, [(0, column, 5) for column in targets], filler=256 - len(targets))
+
+            # Counting planes fail the targets and exactly the free spares besides, so they are kept
+            # only when the flags of the decided slice are taken off. The other planes fail one
+            # column more than the free spares in a neighbouring window slice and must retire.
+            counting = (0, 1) if index % 2 == 0 else (2, 3)
+            other = index ^ 2 if index ^ 2 <= 5 else index ^ 1
+            over = [8 * (250 + other) + bit for bit in rng.sample(range(8), free + 1)]
+            head = []
+            for plane in range(PLANES):
+                if plane in counting:
+                    head += [(plane, column, 5) for column in targets]
+                    head += [(plane, column, 5) for column in rng.sample(range(1792, 2000), free)]
+                else:
+                    head += [(plane, column, 5) for column in over]
+
+            if parity == 0:
+                # A spare write of a final-window slice, about 258 records after the block's
+                # start, meets records of the slice 64 below it. The first counting plane fails
+                # those eight columns and one more of group 5, one over its free spares, so a
+                # record wrongly taken for a spare column keeps it.
+                below = target_slice - 64
+                extra = rng.choice([column for column in range(1280, 1536) if column >> 3 != below])
+                head.append((counting[0], extra, 5))
+                tail = [(counting[0], 8 * below + bit, 5) for bit in range(8)]
+                start = 252 + index
+            else:
+                # An over plane also fails the target columns around the decision of the target
+                # slice, one a cycle, so that one of them is counted in the decision cycle itself
+                others = [plane for plane in range(PLANES) if plane not in counting]
+                plane = others[index // 2 % 2]
+                tail = [(plane, 8 * target_slice + bit, 5) for bit in range(8)]
+                start = 251 + index
+            case.block(number + 2, head, filler=start - len(head), tail=tail)
+            number += 3
+    return case
+
+
 # SECOND REVIEW 5: LATE RETIREMENT
 def late_retire(spares):
     case = Case("late_retire", spares, 5, block_threshold=1, budgets=[1] + [16] * 7)
@@ -379,6 +436,8 @@ def queue(spares):
     number = 700
     for delay in range(251, 263):
         if delay > 251:
+            # A counter write-back lost in a freeze shows only in the counters
+            case.checkpoint(every_counter=True)
             case.configure(block_threshold=1, budgets=[16] * 8)
             case.die_start()
         used = set()
@@ -421,6 +480,7 @@ def queue_fill(spares):
         case.block(number, records, filler=256 - len(records))
         case.stall(0)
         case.block(number + 1, [], filler=256)
+        case.checkpoint(every_counter=True)
         number += 2
 
     # a full verdict queue, from a run of clean one-record blocks
@@ -475,6 +535,36 @@ def apb_table(spares):
     return case
 
 
+# COUNTER READS MEETING WRITE-BACKS
+def count_read(spares):
+    # Every plane fails half the slices of every group in every block, so most scan cycles write
+    # counters back while the testbench reads them
+    case = Case("count_read", spares, 19, block_threshold=15)
+    rng = case.random
+    for number in range(8):
+        records = []
+        for plane in range(PLANES):
+            for group in range(GROUPS):
+                for slice_index in rng.sample(range(32 * group, 32 * group + 32), 16):
+                    records.append((plane, 8 * slice_index + rng.randrange(8), 2))
+        rng.shuffle(records)
+        case.block(1200 + number, records)
+    case.checkpoint(every_counter=True)
+    return case
+
+
+# RECORDS AT THE START OF A DRAIN
+def drain(spares):
+    # The testbench offers each block alone in a fresh die, at a varied cycle around a die start.
+    # The last block is the third one without its first record, which a die start cut off.
+    case = Case("drain", spares, 20, block_threshold=1)
+    case.block(1000, [(1, 1000, 5)])
+    case.block(1001, [(2, 1200, 0)])
+    case.block(1002, [(3, 1400, 5), (0, 1600, 0)])
+    case.block(1002, [(0, 1600, 0)])
+    return case
+
+
 # RESET RUNS
 PROBE_CONFIG = {"bit_threshold": 4, "block_threshold": 1, "budgets": [3, 5, 7, 9, 11, 2, 4, 6]}
 
@@ -521,6 +611,7 @@ def build(spares):
         collide(spares),
         hidden(spares),
         notice(spares),
+        window(spares),
         late_retire(spares),
         latency(spares),
         dies(spares),
@@ -528,6 +619,8 @@ def build(spares):
         queue_fill(spares),
         random_traffic(spares),
         apb_table(spares),
+        count_read(spares),
+        drain(spares),
         traffic("traffic", spares, 14),
         traffic("traffic2", spares, 15),
         fresh(spares),

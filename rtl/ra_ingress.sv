@@ -140,6 +140,8 @@ module ra_ingress (
     end
   end
 
-  assign idle = ~pin_valid & (count == 2'd0);
+  // Idle only once rec_ready is low, because a record can still be taken in a cycle in which
+  // the ready register is high.
+  assign idle = ~pin_valid & (count == 2'd0) & ~ready_q;
 
 endmodule

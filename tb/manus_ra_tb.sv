@@ -7,7 +7,7 @@ module manus_ra_tb;
   localparam int STIMULUS_DEPTH = 16384;
   localparam int VERDICT_DEPTH = 1024;
   localparam int SPARE_DEPTH = 2048;
-  localparam int READBACK_DEPTH = 2048;
+  localparam int READBACK_DEPTH = 8192;
   localparam int LATENCY_LIMIT = 270;
   localparam real RESET_NS = 80.0;
   localparam string CASE_FOLDER = "tests/cases/";
@@ -90,7 +90,8 @@ module manus_ra_tb;
   // CLOCKS
   real core_period = 8.333;
   bit  core_clock_on = 1'b1;
-  bit  test_clock_on = 1'b0;
+  // A tester may keep test_clk running in functional mode, so every run does
+  bit  test_clock_on = 1'b1;
   int unsigned core_cycle = 0;
 
   initial begin
@@ -723,7 +724,6 @@ module manus_ra_tb;
     @(negedge test_clk);
     scan_en = 1'b0;
     test_mode = 1'b0;
-    test_clock_on = 1'b0;
     scan_in = '0;
 
     // back to function
@@ -956,6 +956,117 @@ module manus_ra_tb;
     $display("configuration fetch cut by APB reset: %0d kept the programmed values, %0d the defaults", cut_a, cut_d);
   endtask
 
+  // RUN: RECORDS AT THE START OF A DRAIN
+  // Each block is offered from a varied cycle around the fall of rec_ready after START, with
+  // results held for longer than a die start. Records taken before the fall belong to the old
+  // die, so a block completed among them must have left every result word before READY rises.
+  task automatic run_drain();
+    logic [63:0] records [$];
+    logic [31:0] verdicts [4];
+    logic [31:0] spares [2];
+    logic [63:0] block [$];
+    int unsigned written;
+    int unsigned fall;
+    int unsigned taken [$];
+    int lead;
+    int early;
+    int trials;
+
+    load_case("drain");
+    for (int position = 0; position < stimulus_count; position++) begin
+      case (stimulus[position][67:64])
+        COMMAND_APB_WRITE: write_register(stimulus[position][43:32], stimulus[position][31:0]);
+        COMMAND_RECORD: records.push_back(stimulus[position][63:0]);
+        default: ;
+      endcase
+    end
+    if (records.size() != 5 || verdict_total != 4 || spare_total != 2)
+      fail("drain case does not hold the four expected blocks");
+    foreach (verdicts[index]) verdicts[index] = verdict_expected[index];
+    foreach (spares[index]) spares[index] = spare_expected[index];
+
+    // cycles from the start of the START write to the fall of rec_ready
+    @(negedge pclk);
+    written = core_cycle;
+    fork
+      write_register(CTRL, 32'd1);
+      wait_start_seen(fall);
+    join
+    lead = int'(fall - written);
+    wait_ready("drain calibration", 1'b1);
+
+    trials = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      block.delete();
+      if (kind < 2) begin
+        block.push_back(records[kind]);
+      end else begin
+        block.push_back(records[2]);
+        block.push_back(records[3]);
+      end
+      for (int offset = (lead > 5 ? lead - 5 : 0); offset <= lead + 1; offset++) begin
+        verdict_count = 0;
+        spare_count = 0;
+        result_hold++;
+        @(negedge pclk);
+        written = core_cycle;
+        fork
+          begin
+            repeat (700) @(negedge clk_core);
+            result_hold--;
+          end
+        join_none
+        taken.delete();
+        fork
+          write_register(CTRL, 32'd1);
+          wait_start_seen(fall);
+          begin
+            repeat (offset) @(negedge clk_core);
+            foreach (block[index]) begin
+              send_record(block[index]);
+              taken.push_back(core_cycle);
+            end
+            idle_records();
+          end
+        join
+        early = 0;
+        foreach (taken[index])
+          if (taken[index] <= fall)
+            early++;
+
+        // expected words: the whole block, or its last record alone after a cut
+        verdict_total = 1;
+        spare_total = 0;
+        verdict_expected[0] = verdicts[kind];
+        if (kind == 0) begin
+          spare_total = 1;
+          spare_expected[0] = spares[0];
+        end else if (kind == 2 && early != 1) begin
+          spare_total = 1;
+          spare_expected[0] = spares[1];
+        end else if (kind == 2) begin
+          verdict_expected[0] = verdicts[3];
+        end
+
+        wait_ready("drain", 1'b1);
+        if (early == block.size()) begin
+          if (verdict_count != verdict_total || spare_count != spare_total)
+            fail($sformatf("READY rose with %0d of %0d result words of a block taken %0d cycles after START",
+                           verdict_count + spare_count, verdict_total + spare_total, int'(taken[0] - written)));
+        end else begin
+          if (verdict_count != 0 || spare_count != 0)
+            fail("a result of the new die came before READY");
+          wait_results(verdict_total, spare_total, "block after the drain");
+        end
+        repeat (300) @(negedge clk_core);
+        if (result_pending)
+          fail("extra result word after a drain trial");
+        trials++;
+      end
+    end
+    $display("drain: %0d trials over %0d cycles from START to the fall of rec_ready", trials, lead);
+  endtask
+
   // RUN: REGISTERS
 
   function automatic logic [31:0] table_state(input int word_index, input int verdicts);
@@ -1105,6 +1216,17 @@ module manus_ra_tb;
         expect_register(POOL_BASE + 12'(4 * (32 * group + index)), pool[group][index], "pool window");
     for (int word_index = 0; word_index < 512; word_index++)
       expect_register(BAD_BLOCK_BASE + 12'(4 * word_index), table_state(word_index, verdict_total), "bad-block window");
+
+    // counter reads meeting write-backs
+    records_started = 1'b0;
+    table_reader_on = 1'b1;
+    fork
+      table_reader();
+      begin
+        run_case("count_read");
+        table_reader_on = 1'b0;
+      end
+    join
   endtask
 
   // RUN SELECTION
@@ -1152,12 +1274,16 @@ module manus_ra_tb;
       "notice": begin
         run_case("notice");
         run_case("late_retire");
+        run_case("window");
       end
       "latency": begin
         run_case("latency");
         $display("FIGURE verdict_latency_cycles %0d", latency_max);
       end
-      "dies": run_case("dies");
+      "dies": begin
+        run_case("dies");
+        run_drain();
+      end
       "queue": begin
         run_case("queue");
         run_case("queue_fill");
