@@ -161,8 +161,8 @@ follow from the spare queue's fill and its drain of one word a cycle.
      - high
      - The spare queue holds 32 slice entries, so it fills only while ``res_ready`` is low
        (a cycle model peaks at ``SPARES + 1``).
-     - planned: ``test=latency`` with this pattern, stall cycles against notice slices and the
-       verdict latency
+     - a stress run of this pattern at ``SPARES`` 12, 16 and 24 outside the testbench (no
+       freeze, latency 265); planned: the pattern in ``test=latency``
    * - 2
      - Blocks of 256 to 260 records back to back keep a counter read at S1 or a write-back at S5
        in every cycle, so a COUNTER_DATA read that waits for a cycle without either never
@@ -170,8 +170,7 @@ follow from the spare queue's fill and its drain of one word a cycle.
      - medium
      - The readback reads port B of the selected counter macro in a cycle without a write-back
        to it, and the lane registers the word.
-     - planned: ``test=apb`` reading COUNTER_DATA during ``test=hidden`` traffic, with a bound
-       on the wait
+     - ``test=apb`` (counter reads meeting heavy write-back, then every counter in use)
    * - 3
      - The plan let the S1 and R1 captures run during a freeze while S2 and R2 hold. In
        the first frozen cycle the read issued in the cycle before overwrites the slice or record

@@ -106,6 +106,14 @@ names = ["rec_data[14]", "rec_data[15]", "rec_data[16]", "rec_data[17]", "rec_da
 reason = "the page field of a record takes no part in the analysis (Manus-RA interface note, record word)"
 
 # CLOCK-DOMAIN CROSSINGS
+# Listed first, so that it takes the chain ends before the entries for held data.
+[[crossing]]
+scheme = "other"
+from = ["u_apb.*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "chain 7 ends in the APB domain, and scan_out carries a chain only in shift mode"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.cfg_ack_apb", "u_apb.rb_req_apb", "u_apb.start_req_apb", "u_block.cfg_req", "u_block.rb_ack", "u_block.start_ack"]
@@ -148,13 +156,6 @@ scheme = "other"
 from = ["u_core_reset_sync.second_stage"]
 to = ["u_shift_phase.phase"]
 reason = "asynchronous clear of the shift-phase counter; test_clk is stopped in functional mode and the counter's enables are then all forced on"
-
-[[crossing]]
-scheme = "other"
-from = ["u_apb.u_core_state_sync.q[0]"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "a chain ends on this register; scan_out carries the chain only in shift mode"
 
 [[crossing]]
 scheme = "other"
