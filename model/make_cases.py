@@ -299,6 +299,32 @@ def notice(spares):
             case.block(number + 2, head, filler=256 - len(head))
             number += 3
             case.checkpoint()
+
+    # One notice takes five to seven spare columns off a tally at once. Every plane of the next
+    # block fails the slice's new spare columns ahead of the notice and then exactly the free
+    # spares besides, so a plane is kept only when the whole count comes off.
+    extra_free = 2
+    for parity in range(2):
+        for size in (5, 6, 7):
+            group = rng.randrange(1, 7)
+            target_slice = 32 * group + rng.randrange(16, 32)
+            targets = sorted(8 * target_slice + bit for bit in rng.sample(range(8), size))
+            budgets = [16] * GROUPS
+            budgets[group] = size + extra_free
+            case.configure(block_threshold=2, budgets=budgets)
+            case.die_start()
+            for _ in range(parity):
+                case.block(number, [(3, 5, 5)])
+                number += 1
+            case.block(number, [(0, column, 5) for column in targets], filler=250)
+            case.block(number + 1, [(0, column, 5) for column in targets], filler=256 - len(targets))
+            assert case.model.free[group] == extra_free
+            extra = columns_of(group, rng, extra_free, exclude=targets)
+            head = [(plane, column, 5) for plane in range(PLANES) for column in targets]
+            head += [(plane, column, 5) for plane in range(PLANES) for column in extra]
+            case.block(number + 2, head, filler=256 - len(head))
+            assert case.model.verdicts[-1] & 0xFF000 == 0
+            number += 3
     return case
 
 
