@@ -4,6 +4,9 @@ design = "design.json"
 [vars]
 results = "build/flow/results/ihp-sg13g2/manus_ra/base"
 final = "6_final"
+# The shift workload's power and IR: -D workload=shift -D power_mode=shift
+workload = "workload"
+power_mode = "func"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -165,10 +168,13 @@ reason = "in test mode the reset synchronizers are bypassed and the tester holds
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=$workload"
+mode = "$power_mode"
+from_ns = "${workload}_start_ns"
+to_ns = "${workload}_end_ns"
 # The chip's TopMetal2 straps land on the TopMetal1 strap pair centred at 1/10, 3/10, 5/10, 7/10
 # and 9/10 of the length, at mid-height.
-sources.VDD = [["TopMetal1", 332.2, 412.5], ["TopMetal1", 992.2, 412.5], ["TopMetal1", 1652.2, 412.5],
-               ["TopMetal1", 2312.2, 412.5], ["TopMetal1", 2972.2, 412.5]]
-sources.VSS = [["TopMetal1", 327.8, 412.5], ["TopMetal1", 987.8, 412.5], ["TopMetal1", 1647.8, 412.5],
-               ["TopMetal1", 2307.8, 412.5], ["TopMetal1", 2967.8, 412.5]]
+sources.VDD = [["TopMetal1", 350.2, 435.0], ["TopMetal1", 1046.2, 435.0], ["TopMetal1", 1742.2, 435.0],
+               ["TopMetal1", 2438.2, 435.0], ["TopMetal1", 3134.2, 435.0]]
+sources.VSS = [["TopMetal1", 345.8, 435.0], ["TopMetal1", 1041.8, 435.0], ["TopMetal1", 1737.8, 435.0],
+               ["TopMetal1", 2433.8, 435.0], ["TopMetal1", 3129.8, 435.0]]
