@@ -59,6 +59,12 @@ set_input_delay {*}$test_arrival -min 0.0 $test_inputs
 set_output_delay {*}$test_arrival -max 4.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$test_arrival -min 0.0 [get_ports {scan_out[*]}]
 
+# In shift and capture the tester drives the functional ports on test_clk, so
+# their hold is repaired against it as well.
+set functional_inputs [get_ports {rec_valid rec_data[*] res_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$test_arrival -max 4.0 -add_delay $functional_inputs
+set_input_delay {*}$test_arrival -min 0.0 -add_delay $functional_inputs
+
 # RESETS
 # Both resets assert asynchronously and release through two-flop
 # synchronizers, so removal is not checked. The bound keeps the reset tree
@@ -78,3 +84,9 @@ set_max_delay -ignore_clock_latency 8.333 -from [get_clocks pclk] -to [get_clock
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+
+# The readback address and counter select are loaded with rb_req and held
+# until it falls. The core acts on them no sooner than two core cycles after
+# the request, behind its two-flop synchronizer, so they are bounded to two
+# core periods less a margin for the synchronizer to settle.
+set_max_delay -ignore_clock_latency 16.0 -from [get_cells {u_apb.rb_word_hold* u_apb.rb_counter_select*}] -to [get_clocks clk_core]

@@ -89,3 +89,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # other crossings.
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_core] -to [get_clocks test_clk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks test_clk]
+
+# The readback address and counter select are loaded with rb_req and held
+# until it falls. The core acts on them no sooner than two core cycles after
+# the request, behind its two-flop synchronizer, so they are bounded to two
+# core periods less a margin for the synchronizer to settle.
+set_max_delay -ignore_clock_latency 16.0 -from [get_cells {u_apb.rb_word_hold* u_apb.rb_counter_select*}] -to [get_clocks clk_core]

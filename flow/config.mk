@@ -40,12 +40,12 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Die 4:1 for 52% utilization. Cells take 0.418 mm2 once the synthesis
-# buffers are removed, and about 0.54 mm2 with scan (+12%) and the tree and
-# repairs (+15%). With 0.81 mm2 of SRAMs that is 1.35 mm2, 51% of the
-# 3,280 x 801 um core left inside a 10 um margin for the pins.
-export DIE_AREA = 0 0 3300 825
-export CORE_AREA = 10.08 11.34 3289.92 813.66
+# Die 4:1 for 52% utilization. Placed with scan (place-02b), the cells take
+# 0.65 mm2, and the tree, hold buffers and repair add about 12%, so 0.73 mm2.
+# With 0.81 mm2 of SRAMs that is 1.54 mm2, 52.5% of the 3,460 x 847 um core
+# left inside a 10 um margin for the pins.
+export DIE_AREA = 0 0 3480 870
+export CORE_AREA = 10.08 11.34 3469.92 858.66
 export MAKE_TRACKS = $(MANUS_FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(MANUS_FLOW_DIR)/fastroute.tcl
 export PDN_TCL = $(MANUS_FLOW_DIR)/pdn.tcl
@@ -60,7 +60,10 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.05
+# The flow repairs hold at the slow and fast corners only, and sign-off also
+# times the typical one, where SRAM address hold read 0.1 ns worse, so the
+# repair keeps a margin of 0.15 ns.
+export HOLD_SLACK_MARGIN = 0.15
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MANUS_FLOW_DIR)/scan_stitch.tcl
 # The flow places again from scratch after the stitch, so the group gates are
@@ -89,7 +92,9 @@ export POST_GLOBAL_ROUTE_TCL = $(MANUS_FLOW_DIR)/post_global_route.tcl
 # Antennas are repaired in POST_GLOBAL_ROUTE_TCL with a margin, in place of
 # the flow's own round.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export PRE_DETAIL_ROUTE_TCL = $(MANUS_FLOW_DIR)/pre_detail_route.tcl
+# Plain fill only, because the kit's decap cells break M1.b. Fill goes in
+# after routing, since diodes from the antenna repair after detailed routing
+# find no free site in rows that are already filled.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export OR_SEED = 42
 

@@ -369,8 +369,7 @@ module ra_record (
       logic        hit;
       logic [8:0]  selected;
       logic [8:0]  updated;
-      logic [8:0]  delta;                      // +1 for a record, minus the count for a notice
-      logic [8:0]  delta7;
+      logic [8:0]  group7;
       logic [7:0][8:0] count;                  // this set's and plane's tallies
 
       assign tally[set][plane] = count;
@@ -392,13 +391,9 @@ module ra_record (
       end
 
       assign hit = counts_here | (r2_act & r2_notice & (r2_buffer == 1'(set)) & (notice_count[plane] != 4'd0));
-      assign delta = r2_notice ? 9'd0 - {5'd0, notice_count[plane]} : 9'd1;
       assign selected = count[r2_group];
-      assign updated = selected + delta;
-
-      // Group 7 adds the step and the final-window correction in one sum, so that neither the
-      // record's bypass nor the allocator's decision waits for the other's adder.
-      assign delta7 = (hit && r2_group == 3'd7) ? delta : 9'd0;
+      assign updated = r2_notice ? selected - {5'd0, notice_count[plane]} : selected + 9'd1;
+      assign group7 = (hit && r2_group == 3'd7) ? updated : count[7];
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -411,7 +406,7 @@ module ra_record (
           if (hit && r2_group != 3'd7) begin
             count[r2_group] <= updated;
           end
-          count[7] <= count[7] + delta7 - {5'd0, window_count};
+          count[7] <= group7 - {5'd0, window_count};
           if (counts_here && r2_window) begin
             flags[r2_window_index] <= 1'b1;
           end
