@@ -88,5 +88,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # The readback address and counter select are loaded with rb_req and held
 # until it falls. The core acts on them no sooner than two core cycles after
 # the request, behind its two-flop synchronizer, so they are bounded to two
-# core periods less a margin for the synchronizer to settle.
-set_max_delay -ignore_clock_latency 16.0 -from [get_cells {u_apb.rb_word_hold* u_apb.rb_counter_select*}] -to [get_clocks clk_core]
+# core periods less a margin for the synchronizer to settle. Scan replacement
+# recreates the registers at the floorplan, so the bound is set once the tree
+# is built, when this file is read again.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_max_delay -ignore_clock_latency 16.0 -from [get_cells {u_apb.rb_word_hold* u_apb.rb_counter_select*}] -to [get_clocks clk_core]
+}
