@@ -48,3 +48,13 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - not run
      - 650,568
      - ``place_02.rst``
+   * - route-01
+     - b56aba2
+     - GDS, full sign-off
+     - -0.402 (sign-off)
+     - -5.98
+     - -0.168 (slow, SRAM pin)
+     - 0
+     - 0 (main decks)
+     - not recorded
+     - ``route_01.rst``
