@@ -8,7 +8,7 @@ JOBS ?= 8
 SIGNOFF_CONFIG := signoff/manus_ra.toml
 PYTHON ?= python3
 
-.PHONY: all test ci lock design-check bench-signoff mutants model-test cases-check early check-floorplan signoff views clean
+.PHONY: all test ci lock bench-signoff early check-floorplan signoff clock-report views clean
 
 all: place
 
@@ -24,7 +24,7 @@ lock:
 	signoff lock
 
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/bench
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(JOBS) --out $(BUILD)/signoff/early
@@ -34,7 +34,34 @@ check-floorplan: place
 
 # SIGN-OFF
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/full
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory shift-sim xcheck clock-report || status=1; \
+	exit $$status
+
+clock-report: $(FLOW_RESULTS)/6_final.odb
+	status=0; \
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    MANUS_PROJECT=$(CURDIR) MANUS_DB=$< MANUS_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    MANUS_CORNER=$$corner MANUS_MODE=$$mode openroad -exit -no_init flow/clock_report.tcl \
+	      > $(BUILD)/clock_report_$$mode_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(ok|FAIL|clock report|parasitics)' $(BUILD)/clock_report_$$mode_$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
+
+# HAND-OFF VIEWS
+views: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(BUILD)/views
+	cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/views/manus_ra.gds
+	cp $(FLOW_RESULTS)/6_final.v $(BUILD)/views/manus_ra.v
+	cp $(FLOW_RESULTS)/6_final.spef $(BUILD)/views/manus_ra.spef
+	cp constraints/manus_ra_func.sdc constraints/manus_ra_shift.sdc constraints/manus_ra_capture.sdc $(BUILD)/views/
+	for corner in slow typ fast; do \
+	  MANUS_PROJECT=$(CURDIR) MANUS_DB=$< MANUS_SPEF=$(FLOW_RESULTS)/6_final.spef MANUS_VIEWS=$(BUILD)/views \
+	  MANUS_CORNER=$$corner openroad -exit -no_init flow/write_views.tcl > $(BUILD)/views/$$corner.log 2>&1 || exit 1; \
+	done
 
 clean:
 	rm -rf $(BUILD)/*
