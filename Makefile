@@ -45,8 +45,8 @@ clock-report: $(FLOW_RESULTS)/6_final.odb
 	  for mode in func shift; do \
 	    MANUS_PROJECT=$(CURDIR) MANUS_DB=$< MANUS_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	    MANUS_CORNER=$$corner MANUS_MODE=$$mode openroad -exit -no_init flow/clock_report.tcl \
-	      > $(BUILD)/clock_report_$$mode_$$corner.log 2>&1 || status=1; \
-	    grep -E '^(ok|FAIL|clock report|parasitics)' $(BUILD)/clock_report_$$mode_$$corner.log; \
+	      > $(BUILD)/clock_report_$${mode}_$${corner}.log 2>&1 || status=1; \
+	    grep -E '^(ok|FAIL|clock report|parasitics)' $(BUILD)/clock_report_$${mode}_$${corner}.log; \
 	  done; \
 	done; \
 	exit $$status
