@@ -713,6 +713,10 @@ module manus_ra_tb;
   task automatic run_shift();
     test_clock_on = 1'b1;
     @(negedge test_clk);
+
+    // After scan insertion the result register shifts with its chain, so the ports are not
+    // judged from here until both resets have cleared the core again.
+    judging = 1'b0;
     test_mode = 1'b1;
     scan_en = 1'b1;
     $display("FIGURE shift_start_ns %0d", int'($realtime));
@@ -732,6 +736,7 @@ module manus_ra_tb;
       core_reset(RESET_NS);
       apb_reset(RESET_NS, 1'b0);
     join
+    judging = 1'b1;
     wait_ready("after shift", 1'b1);
     run_case("fresh");
   endtask
