@@ -58,3 +58,13 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - 0 (main decks)
      - not recorded
      - ``route_01.rst``
+   * - route-02
+     - 6cd8306
+     - GDS, full sign-off
+     - -0.763 (sign-off)
+     - -28.44
+     - -0.053 (fast, scan input)
+     - 0
+     - 0
+     - 741,547
+     - ``route_02.rst``
