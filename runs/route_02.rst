@@ -40,7 +40,11 @@ Failing:
    * - gatesim, final netlist, ``test=shift``
      - every start
      - the bench judged the result port while the chains shifted scan data through the
-       result register; fixed in the bench after this run
+       result register; with the bench fixed, gatesim on the same database passes 24 of 24
+
+The shift workload, run as a variant of the same configuration
+(``-D workload=shift -D power_mode=shift``), draws 24.4 mW and drops 0.39% on each rail. The
+hand-off views (``make views``) were written from this database.
 
 Setup passes in the other modes and corners (func fast +1.13 ns, shift and capture slow
 +0.73 ns). The project's own checks on this database: the shift simulation passes all 16

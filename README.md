@@ -31,7 +31,7 @@ needs a pipeline stage in `ra_record`.
 | Throughput | one record per cycle, stalls only for notices | 61 stall cycles against 63 notice slices | bench `test=workload` |
 | Verdict latency | at most 270 cycles | 265 cycles | bench `test=workload` |
 | Static IR, functional peak | 2% at 1.25 times the peak (1.6% at its own power) | 1.09% at 73.1 mW (typical corner) | route-02 |
-| Static IR, shift | the same | see `runs/route_02.rst` | |
+| Static IR, shift | the same | 0.39% at 24.4 mW (`-D workload=shift -D power_mode=shift`) | route-02 |
 | Cells | about 30,000 | 30,933 logic cells | route-02 |
 | SPARES | 12 to 24, planned 16 | 24 | runs/sizing.rst |
 | Utilization | 52% | 52.96% | route-02 |
@@ -86,8 +86,6 @@ checks (about an hour on 8 cores).
   repair after global routing cannot converge, so that run skipped it, which leaves the hold
   and SRAM load misses of `signoff/pending`.
 - RTL freeze waits for that change.
-- Static IR of the shift workload: the sign-off tool runs it as a variant
-  (`-D workload=shift -D power_mode=shift`); see `runs/route_02.rst` for its figure.
 - The locked limits give `cells = 60000` as the planned size, twice the requirements' figure of
   about 30,000; `SPARES` was set against 30,000.
 - The kit's extra DRC rules are left to release runs (`[decks] extra_rules = false`).
