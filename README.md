@@ -86,6 +86,6 @@ checks (about an hour on 8 cores).
   repair after global routing cannot converge, so that run skipped it, which leaves the hold
   and SRAM load misses of `signoff/pending`.
 - RTL freeze waits for that change.
-- The locked limits give `cells = 60000` as the planned size, twice the requirements' figure of
+- The specification's limits give `cells = 60000` as the planned size, twice the requirements' figure of
   about 30,000; `SPARES` was set against 30,000.
 - The kit's extra DRC rules are left to release runs (`[decks] extra_rules = false`).
