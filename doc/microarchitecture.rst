@@ -151,10 +151,14 @@ Freeze
 ------
 
 The spare queue holds 32 slice entries. When it could not take the entry of the slice now
-at S5, the registered ``freeze`` enable stops S0 issue, S1 to S6, the bitmap clears, the
+at S5, the freeze enable stops S0 issue, S1 to S6, the bitmap clears, the
 notices, the write register, R0 issue and the R1 and R2 stages in the same cycle. Relative
 timing of the two pipelines is kept, so every bypass and notice rule above still holds. The
 ingress keeps accepting into its skid buffer until ``rec_ready`` drops.
+
+``ra_egress`` gives the freeze condition, and each of the four clock groups registers its own
+copy of the enable in ``manus_ra``, so that one register does not drive every stage across the
+length of the block. The copies sit on different gated clocks, so synthesis keeps them apart.
 
 Macro captures wait through a freeze: a read issued before the freeze is captured in the first
 cycle after it, which is correct because the macro holds its output until the next read of
@@ -264,10 +268,11 @@ fails in at most ``SPARES`` columns of a group, so every group of a scan leaves 
 free cycles, and the read completes within about 50 cycles even when 256-record blocks arrive
 back to back.
 
-The macro holds its port B output until the next port B read, and no write changes it. The
-read data therefore go straight to ``rb_data`` two cycles after the read, without a capture
-at the macro. The path from the counter macros' ``B_DOUT`` to ``rb_data`` is a two-cycle path
-and can take a multicycle constraint of two.
+The lane registers the word in the cycle after its port B read, next to the macro, and
+``rb_data`` takes it from that register a cycle later. The south row is far from the readback
+register, and the macro's output comes late in the cycle, so the word is not carried across the
+block in the cycle it appears. A bad-block read is captured the same way before it reaches
+``rb_data``.
 
 Hazards
 -------

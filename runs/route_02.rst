@@ -53,6 +53,11 @@ gives at the slow corner a ``clk_core`` register spread of 0.49 ns, shift groups
 0.53 ns (group 1 holds the APB registers), insertion 2.46 to 2.96 ns, and hold buffers of
 1.54% of the cell area. The tool's own clock_skew_ns figure reads 0.78 ns.
 
+The placed database of this run reads -0.947 ns (TNS -9.71 ns) at the slow corner on the same
+tally path, with placement parasitics and ideal clocks, against -0.357 ns in place-02b with the
+same ``ra_record`` in the 3,300 um die. The stage target of -0.42 ns is therefore not met by
+the current design.
+
 Next: a pipeline stage on the tally update (register the record's and the notice's step at
 R2 and add it a cycle later, with the retire compare taking the pending step into account),
 after which repair at global route can run again and mend the hold, load and slew misses.
