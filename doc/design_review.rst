@@ -112,7 +112,7 @@ Second review
      - A full spare queue stopped the scan after its buffer had been promised to the records of
        the block after next, which then overran the uncleared words.
      - high
-     - One freeze stops the solver, the clears, the notices and R0 to R2 together.
+     - One freeze stops the solver, the clears, the notices and R0 to R3 together.
      - ``test=queue``
    * - 3
      - A START during a running die cleared the memories while spare words of the previous die

@@ -29,8 +29,10 @@ Record path
    * - R1
      - macro output captured in a register at the macro
    * - R2
-     - merge bypasses, test the bit, write it with a bit mask on port B if it is new, count
-       the column in the tally set if it is new and has no spare
+     - merge bypasses, test the bit, write it with a bit mask on port B if it is new, decide
+       the tally step (+1 if the column is new and has no spare, or a notice's count)
+   * - R3
+     - add the step to the tally of its set, plane and group, set the final-window flag
 
 A record that marks nothing does not enter R1, so it costs no macro access. ``rec_ready`` is
 registered and leaves room for the record in the pin register and one more in flight, so the
@@ -137,22 +139,33 @@ new spare columns. Two mechanisms correct its tallies.
   knows the decision. Records behind the notice know it too and are not bypassed.
 - Slices 250 to 255 (columns 2000 to 2047, all in group 7): notices would reach R0 after the
   next buffer's block has started, so each tally set keeps a flag per plane and column, set
-  when a record counts it. At S5 the allocator subtracts, from group 7 of both sets, the
-  assigned columns whose flag is set, including a flag being set by the R2 of the same cycle.
+  when a record's step is added at R3. At S5 the allocator subtracts, from group 7 of both
+  sets, the assigned columns whose flag is set or whose record's step waits at R3. A record
+  at R2 in that cycle has not yet seen the decision; it does not count a column that the
+  decision spares, which leaves the tally as if it had counted and been corrected.
 
 The allocator's writes to ``u_spare_rec`` are registered and issued at S6, the notice slot, so
 a notice and a final-window write never meet on port B. Notices only ever target the
 recording buffer: the latest notice slot is cycle 257, and the block after next reaches R0 at
-cycle 258 at the earliest. One tally register per set, plane and group takes +1 from a record,
-minus a notice count and minus a final-window count in the same cycle, with one shared adder
-per set and plane.
+cycle 258 at the earliest. One tally register per set, plane and group takes the step
+registered at R2 (+1 from a record or minus a notice count) one cycle later at R3, and group 7
+also takes the final-window count in that cycle, with one shared adder per set and plane.
+
+The R3 stage was added after run route-02, where the update in one cycle from the R2 merge
+(merge mux, 16:1 bit select, adder and final-window popcount) missed the 8.333 ns period by
+0.76 ns at the slow corner. Steps are one cycle later for every source alike, except the
+final-window correction, which the R3 bypass above keeps exact. The last step of a block
+lands at R3 two cycles after its slice 0 is read, and the last notice of the scan before it
+three cycles before the retire compare at S4, so the compares read the same tallies as
+before. A clear of a set also drops the step that R2 decides for it in that cycle, as a clear
+did to an R2 update before.
 
 Freeze
 ------
 
 The spare queue holds 32 slice entries. When it could not take the entry of the slice now
 at S5, the freeze enable stops S0 issue, S1 to S6, the bitmap clears, the
-notices, the write register, R0 issue and the R1 and R2 stages in the same cycle. Relative
+notices, the write register, R0 issue and the R1 to R3 stages in the same cycle. Relative
 timing of the two pipelines is kept, so every bypass and notice rule above still holds. The
 ingress keeps accepting into its skid buffer until ``rec_ready`` drops.
 

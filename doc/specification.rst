@@ -74,7 +74,7 @@ Units
      - pin register, skid buffer, field decode, ``last`` gate
      - north centre
    * - ``ra_record``
-     - R0 to R2, bitmap read-modify-write and bypasses, tally sets, notices, final-window flags
+     - R0 to R3, bitmap read-modify-write and bypasses, tally sets, notices, final-window flags
      - north centre
    * - ``ra_block``
      - die start, configuration, retire decision, bad-block table, readback
@@ -196,8 +196,9 @@ Record path
 * R0 reads word ``c[10:3]`` of the plane pair's bitmap macro in the buffer being recorded, and
   the same word of ``u_spare_rec``.
 * R1 captures both outputs in flops at the macros.
-* R2 writes the plane's bit with a bit mask if it was clear, and increments
+* R2 writes the plane's bit with a bit mask if it was clear, and decides to increment
   ``tally[p][g]`` of the buffer's tally set if the column was new and has no spare.
+* R3 adds that step to the tally one cycle later.
 
 A record's R0 read must see every earlier record's write. The write of the record at R2 lands
 at the end of the read's own cycle, so a read on that word is dropped and the word comes from
@@ -259,7 +260,7 @@ rule 1 counts only columns without a spare. When S5 of slice 0 to 249 assigns sp
 ``a``) in cycle ``t``, the notice takes the R0 slot of cycle ``t + 1`` and the waiting record
 moves one cycle later. The notice reads word ``s`` of both macros of the buffer being
 recorded, and the has-spare write register writes ``u_spare_rec`` in the same slot. Two cycles
-later, at R2, each plane's tally of group ``g(s)`` drops by the number of bits of ``a`` already
+later, at R2, each plane's step for group ``g(s)`` is minus the number of bits of ``a`` already
 set in the word. These are exactly the columns that records counted, since a record at R2 in
 cycle ``t + 1`` or later already knows the decision. If the read meets the write of the record
 at R2, the word is that record's merged data without its own bit.
@@ -275,7 +276,8 @@ Slices 250 to 255 (columns 2000 to 2047, all in group 7) cannot use notices, bec
 after next may already record into the other buffer and the next block's scan has taken its
 macros. For these 48 columns each tally set keeps a flag per plane and column, set when a record
 counts the column. At S5 of such a slice the allocator subtracts from ``tally[p][7]`` of both
-sets the assigned columns whose flag is set or is being set by the record at R2 in that cycle.
+sets the assigned columns whose flag is set or whose record waits at R3 to be added. A record
+at R2 in that cycle does not count a column that the decision spares.
 The has-spare write register then writes ``u_spare_rec`` in the next cycle, as for a notice.
 
 Has-spare write register
@@ -302,7 +304,7 @@ Freeze
 
 The spare queue holds one entry per slice that assigns spares. When it cannot take the slice at
 S5, one registered freeze enable stops scan issue and holds S1 to S6, the word clears, notices,
-the has-spare write register and R0 to R2 together, so that their relative timing is kept. The
+the has-spare write register and R0 to R3 together, so that their relative timing is kept. The
 ingress then holds records in its skid buffer and ``rec_ready`` falls.
 
 The queue must fill only while ``res_ready`` is low. With ``res_ready`` high it drains one word
@@ -391,7 +393,7 @@ A die start follows an APB START command, and runs by itself after every core re
 
 1. ``rec_ready`` falls and ``STATUS.STARTING`` rises. Every record transferred before then
    belongs to the old die.
-2. Drain: the records in the ingress and R0 to R2 finish. Every completed block is scanned and
+2. Drain: the records in the ingress and R0 to R3 finish. Every completed block is scanned and
    resolved, and every result word is taken from ``res_*``. The records of an unfinished block
    are dropped.
 3. Clear: for 512 cycles every macro word is written to zero (the 256-word macros in the first

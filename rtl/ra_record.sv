@@ -348,17 +348,52 @@ module ra_record (
   end
 
   // FINAL WINDOW AND TALLY SETS
-  // Columns 2000 to 2047 keep a flag per set and plane when a record counts them, so that
-  // the allocator can correct both sets in the cycle of its decision. One shared adder per
-  // set and plane serves a record (+1) or a notice (-count), and group 7 also takes the
-  // final-window correction in the same cycle.
+  // R2 decides each set's and plane's step: +1 for a record that counts its column, or minus
+  // the notice's count. R3 adds the step one cycle later, with one adder per set and plane.
+  // Columns 2000 to 2047 keep a flag per set and plane, set when a counted record's step is
+  // added, so that the allocator can correct group 7 of both sets in the cycle of its decision.
+  // The correction takes the flags and the step waiting at R3. A record at R2 in the cycle of a
+  // decision that spares its column does not count, which gives the same tally as counting it
+  // and correcting it in that cycle. Every step is one cycle later than at R2; the retire
+  // compare at S4 and S5 reads the tallies at least two cycles after the last step lands.
   logic       r2_window;
   logic [5:0] r2_window_index;
   logic [2:0] r2_group;
+  logic       r2_spared;
+
+  logic       r3_notice;
+  logic [2:0] r3_group;
+  logic       r3_window;
+  logic [5:0] r3_window_index;
+  logic [2:0] r3_column;
+  logic [3:0][3:0] r3_notice_count;
+  logic [1:0][3:0] r3_step;                   // a step waits for this set and plane
+  logic       r3_pending;
 
   assign r2_window = r2_column >= 11'd2000;
   assign r2_window_index = 6'(r2_column - 11'd2000);
   assign r2_group = r2_notice ? r2_word[7:5] : r2_column[10:8];
+  assign r2_spared = fw_valid & r2_window & (r2_window_index[5:3] == fw_index) & fw_assigned[r2_column[2:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r3_notice <= 1'b0;
+      r3_group <= 3'd0;
+      r3_window <= 1'b0;
+      r3_window_index <= 6'd0;
+      r3_column <= 3'd0;
+      r3_notice_count <= '0;
+    end else if (!freeze) begin
+      r3_notice <= r2_notice;
+      r3_group <= r2_group;
+      r3_window <= r2_window;
+      r3_window_index <= r2_window_index;
+      r3_column <= r2_column[2:0];
+      r3_notice_count <= notice_count;
+    end
+  end
+
+  assign r3_pending = |r3_step;
 
   for (genvar set = 0; set < 2; set++) begin : g_set
     for (genvar plane = 0; plane < 4; plane++) begin : g_plane
@@ -366,19 +401,32 @@ module ra_record (
       logic [7:0]  marked;
       logic [3:0]  window_count;
       logic        counts_here;
-      logic        hit;
+      logic        notice_here;
+      logic        counted;
       logic [8:0]  selected;
       logic [8:0]  updated;
       logic [8:0]  group7;
       logic [7:0][8:0] count;                  // this set's and plane's tallies
 
       assign tally[set][plane] = count;
-      assign counts_here = r2_counts & (r2_buffer == 1'(set)) & (r2_plane == 2'(plane));
+      assign counts_here = r2_counts & ~r2_spared & (r2_buffer == 1'(set)) & (r2_plane == 2'(plane));
+      assign notice_here = r2_act & r2_notice & (r2_buffer == 1'(set)) & (notice_count[plane] != 4'd0);
+      assign counted = r3_step[set][plane] & ~r3_notice;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          r3_step[set][plane] <= 1'b0;
+        end else if (clear_all || clear_set[set]) begin
+          r3_step[set][plane] <= 1'b0;
+        end else if (!freeze) begin
+          r3_step[set][plane] <= counts_here | notice_here;
+        end
+      end
 
       always_comb begin
         marked = flags[8 * fw_index +: 8];
-        if (counts_here && r2_window && r2_window_index[5:3] == fw_index) begin
-          marked[r2_column[2:0]] = 1'b1;
+        if (counted && r3_window && r3_window_index[5:3] == fw_index) begin
+          marked[r3_column] = 1'b1;
         end
         marked = marked & fw_assigned;
         window_count = 4'd0;
@@ -390,10 +438,9 @@ module ra_record (
         end
       end
 
-      assign hit = counts_here | (r2_act & r2_notice & (r2_buffer == 1'(set)) & (notice_count[plane] != 4'd0));
-      assign selected = count[r2_group];
-      assign updated = r2_notice ? selected - {5'd0, notice_count[plane]} : selected + 9'd1;
-      assign group7 = (hit && r2_group == 3'd7) ? updated : count[7];
+      assign selected = count[r3_group];
+      assign updated = r3_notice ? selected - {5'd0, r3_notice_count[plane]} : selected + 9'd1;
+      assign group7 = (r3_step[set][plane] && r3_group == 3'd7) ? updated : count[7];
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -402,13 +449,13 @@ module ra_record (
         end else if (clear_all || clear_set[set]) begin
           count <= '0;
           flags <= 48'd0;
-        end else begin
-          if (hit && r2_group != 3'd7) begin
-            count[r2_group] <= updated;
+        end else if (!freeze) begin
+          if (r3_step[set][plane] && r3_group != 3'd7) begin
+            count[r3_group] <= updated;
           end
           count[7] <= group7 - {5'd0, window_count};
-          if (counts_here && r2_window) begin
-            flags[r2_window_index] <= 1'b1;
+          if (counted && r3_window) begin
+            flags[r3_window_index] <= 1'b1;
           end
         end
       end
@@ -459,7 +506,7 @@ module ra_record (
   assign spare_b_wdata = die_clear ? 16'd0 : {8'd0, wreg_has};
   assign spare_b_mask = die_clear ? 16'hffff : 16'h00ff;
 
-  assign idle = ~r0_valid & ~r1_record & ~r1_notice & ~r2_record & ~r2_notice;
+  assign idle = ~r0_valid & ~r1_record & ~r1_notice & ~r2_record & ~r2_notice & ~r3_pending;
 
   // HAZARD CHECKS
   // Checked only out of reset, so that a four-state simulation does not judge unknown state
