@@ -81,7 +81,11 @@ Solver
        kept planes
    * - S6
      - 8 + s
-     - ``u_spare_sol`` and ``u_spare_rec`` writes, notice, spare queue entry, pool entries
+     - ``u_spare_sol`` and ``u_spare_rec`` writes, notice, spare queue entry, column of each
+       pool entry picked
+   * - S7
+     - 9 + s
+     - pool entries written
 
 The counters are read one cycle after the bitmaps, so their capture register holds the word
 until S3 without a copy. Each lane carries the incremented word through S4 and S5, because the
@@ -91,8 +95,17 @@ The free count of the slice entering S5 is kept in ``current_free``. When the ne
 the same group it takes the new count directly, so a group's update takes one cycle. Columns
 of a slice are served lowest first: a column is assigned while its rank among the needing
 columns is below the free count. The first pool index of the slice is the group's budget minus
-``current_free``. Pool entries are written at S6 from the slice's assigned mask and first
-index, so only one set of index decoders is needed for all eight groups.
+``current_free``. At S6 each of the ``SPARES`` entry positions picks its column from the
+slice's assigned mask and first index, so only one set of index decoders is needed for all
+eight groups, and at S7 the group's entries are written. The S7 register was added after run
+route-03, where the pick and the write in one cycle from S6 to the 8 x ``SPARES`` pool
+registers were among the worst paths at global route (-0.31 ns). Pool readback returns an entry as 0 or its final
+value either way.
+
+The final-window slices (250 to 255) are never a block's first slice, so their assigned mask
+for the tally correction is formed from the registered union and prefix counts only. Formed
+from the shared mask, the correction also carried the path from the retire compare of slice 0
+(``s5_buffer`` to the tally registers, about 50 levels) that can never be taken with it.
 
 From slice 1 on, the retire mask is known at S4, so the union over planes, the prefix counts
 and the per-plane late candidates are registered ahead of S5. Only slice 0 forms them in S5

@@ -239,6 +239,8 @@ The solver handles one slice per cycle. For slice ``s`` read in cycle ``r``:
    * - S6
      - write ``u_spare_sol`` and the has-spare write register, push the spare-queue entry,
        send the notice, resolve the block after slice 255
+   * - S7
+     - write the slice's entries into the group's pool
 
 The free count of a group is read and written in S5 within one cycle, because the next slice
 of the group depends on it. Up to eight columns of a slice are served in that cycle, lowest

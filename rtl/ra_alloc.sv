@@ -283,9 +283,19 @@ module ra_alloc #(
   assign notice_slice = s6_slice;
   assign notice_assigned = s6_assigned;
 
+  // The final-window slices are never a block's first, so their assignment is formed from the
+  // registered union only. This keeps the retire compare of slice 0 off the tally correction.
+  logic [7:0] window_served;
+
+  always_comb begin
+    for (int column = 0; column < 8; column++) begin
+      window_served[column] = {2'd0, s5_prefix[column]} < current_free;
+    end
+  end
+
   assign fw_valid = act & (s5_slice >= 8'd250);
   assign fw_index = 3'(s5_slice - 8'd250);
-  assign fw_assigned = assigned;
+  assign fw_assigned = s5_need & window_served;
 
   assign spare_b_write = die_clear | s6_any;
   assign spare_b_addr = die_clear ? die_clear_word : s6_slice;
@@ -323,14 +333,43 @@ module ra_alloc #(
     end
   end
 
-  // Entry index - first index is the rank of the assignment within the slice
-  for (genvar index = 0; index < SPARES; index++) begin : g_pool
+  // S7 POOL WRITE
+  // Each entry's column is picked at S6 and written a cycle later, because the pools are spread
+  // over 8 x SPARES registers. Readback returns an entry as 0 or its final value either way.
+  logic [SPARES-1:0]      s7_taken;
+  logic [SPARES-1:0][2:0] s7_column;
+  logic [4:0]             s7_slice;
+  logic [2:0]             s7_group;
+
+  for (genvar index = 0; index < SPARES; index++) begin : g_pick
     logic [4:0] rank;
-    logic       taken;
 
     assign rank = 5'(index) - s6_index;
-    assign taken = s6_any & ({1'b0, rank} < {2'd0, s6_count});
 
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        s7_taken[index] <= 1'b0;
+        s7_column[index] <= 3'd0;
+      end else if (clear_all) begin
+        s7_taken[index] <= 1'b0;
+      end else begin
+        s7_taken[index] <= s6_any & ({1'b0, rank} < {2'd0, s6_count});
+        s7_column[index] <= nth_column[rank[2:0]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s7_slice <= 5'd0;
+      s7_group <= 3'd0;
+    end else begin
+      s7_slice <= s6_slice[4:0];
+      s7_group <= s6_group;
+    end
+  end
+
+  for (genvar index = 0; index < SPARES; index++) begin : g_pool
     for (genvar pool_group_number = 0; pool_group_number < 8; pool_group_number++) begin : g_group
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -339,9 +378,9 @@ module ra_alloc #(
         end else if (clear_all) begin
           pool_valid[pool_group_number][index] <= 1'b0;
           pool_offset[pool_group_number][index] <= 8'd0;
-        end else if (taken && s6_group == 3'(pool_group_number)) begin
+        end else if (s7_taken[index] && s7_group == 3'(pool_group_number)) begin
           pool_valid[pool_group_number][index] <= 1'b1;
-          pool_offset[pool_group_number][index] <= {s6_slice[4:0], nth_column[rank[2:0]]};
+          pool_offset[pool_group_number][index] <= {s7_slice, s7_column[index]};
         end
       end
     end
@@ -356,6 +395,6 @@ module ra_alloc #(
                    ? {pool_valid[pool_group][pool_entry], pool_offset[pool_group][pool_entry]}
                    : 9'd0;
 
-  assign idle = ~s3_valid & ~s4_valid & ~s5_valid & ~s6_valid;
+  assign idle = ~s3_valid & ~s4_valid & ~s5_valid & ~s6_valid & ~(|s7_taken);
 
 endmodule

@@ -68,3 +68,13 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - 0
      - 741,547
      - ``route_02.rst``
+   * - place-03
+     - 37eace3
+     - detailed placement
+     - -0.285
+     - -0.41
+     - -0.185
+     - not run
+     - not run
+     - 656,149
+     - ``place_03.rst``
