@@ -197,3 +197,44 @@ follow from the spare queue's fill and its drain of one word a cycle.
      - None in the design, since the bound of 270 holds. The budget in the Manus-RA
        specification (section Budgets) now counts these notices.
      - planned: ``test=latency`` with this pattern, expecting 268
+
+Fourth review: the R3 tally stage
+---------------------------------
+
+After run route-02 the tally update moved from R2 into a new stage R3, with the final-window
+correction taking the step that waits at R3 (see the microarchitecture note, section Notices and
+final window). The review worked these cases through the RTL and the specification and ran the
+testbench with probes on the tallies that the retire compares read, against the single-stage
+design:
+
+* a final-window decision at S5 in cycle ``t`` against a record of the same column at R2 in
+  ``t - 2``, ``t - 1``, ``t`` and ``t + 1``, in both sets, slices 250 to 255
+* a notice and a record step for one set and group in consecutive cycles
+* a freeze in the cycle in which a step waits at R3, one cycle earlier and later, for 1, 2 and 5
+  cycles, and freezes from a full spare queue
+* a set's clear, and a die start, with a step at R2 or R3
+* the retire compares at S4 and S5 of slice 0 with blocks of exactly 256 records back to back
+  and the latest notice of the previous scan one slot before the last record
+* the 9-bit range of a tally
+
+In every case the compares read the same tallies in the same cycles as before, and no tally
+exceeded 256 or wrapped. The margin between a block's last step and its S4 compare is now one
+cycle instead of two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - No testbench run freezes while a step waits at R3: over the 12 runs the freeze meets a
+       waiting step in 0 cycles, although ``test=queue`` freezes 29 times. The claim that one
+       freeze holds R0 to R3 together is therefore untested.
+     - low
+     - None in the design. A case in which the block behind a scan with a full spare queue
+       counts a column in nearly every record gives 134 to 335 such cycles.
+     - planned: that case in ``test=queue``
