@@ -161,8 +161,9 @@ follow from the spare queue's fill and its drain of one word a cycle.
      - high
      - The spare queue holds 32 slice entries, so it fills only while ``res_ready`` is low
        (a cycle model peaks at ``SPARES + 1``).
-     - a stress run of this pattern at ``SPARES`` 12, 16 and 24 outside the testbench (no
-       freeze, latency 265); planned: the pattern in ``test=latency``
+     - ``test=latency`` (spare-burst case at ``SPARES`` = 24, this pattern and then whole
+       pools, ingress stalls no more than the notices, latency 265), and a stress run at
+       ``SPARES`` 12, 16 and 24 outside the testbench
    * - 2
      - Blocks of 256 to 260 records back to back keep a counter read at S1 or a write-back at S5
        in every cycle, so a COUNTER_DATA read that waits for a cycle without either never
@@ -196,7 +197,7 @@ follow from the spare queue's fill and its drain of one word a cycle.
      - low
      - None in the design, since the bound of 270 holds. The budget in the Manus-RA
        specification (section Budgets) now counts these notices.
-     - planned: ``test=latency`` with this pattern, expecting 268
+     - ``test=latency`` (notice-edge case, latency exactly 268)
 
 Fourth review: the R3 tally stage
 ---------------------------------

@@ -19,6 +19,7 @@ module manus_ra_tb;
   localparam logic [3:0] COMMAND_APB_WRITE = 4'd3;
   localparam logic [3:0] COMMAND_CHECKPOINT = 4'd4;
   localparam logic [3:0] COMMAND_STALL = 4'd5;
+  localparam logic [3:0] COMMAND_LATENCY = 4'd6;
   localparam logic [3:0] COMMAND_FILLER = 4'd7;
 
   // REGISTER MAP
@@ -147,6 +148,8 @@ module manus_ra_tb;
   int spare_count = 0;
   int unsigned last_transfers [$];
   int unsigned latency_max = 0;
+  logic [16:0] latency_expected [int];   // bit 16 asks for the exact figure
+  int unsigned latency_measured [int];
   int unsigned ready_low_cycle = 0;
   bit result_pending = 1'b0;
   logic [31:0] pending_word = '0;
@@ -223,6 +226,8 @@ module manus_ra_tb;
     spare_count = 0;
     last_transfers.delete();
     notice_pairs.delete();
+    latency_expected.delete();
+    latency_measured.delete();
     records_started = 1'b0;
     ingress_stall_cycles = 0;
     record_transfers = 0;
@@ -335,8 +340,24 @@ module manus_ra_tb;
     if (ready_low_cycle < transfer_cycle) begin
       if (latency > latency_max)
         latency_max = latency;
+      if (latency_expected.exists(int'(res_data[11:0])))
+        latency_measured[int'(res_data[11:0])] = latency;
       if (latency > LATENCY_LIMIT)
         fail($sformatf("verdict %08h offered %0d cycles after its last record", res_data, latency));
+    end
+  endtask
+
+  task automatic check_expected_latency();
+    foreach (latency_expected[block]) begin
+      if (!latency_measured.exists(block))
+        fail($sformatf("verdict of block %0d was not offered with res_ready high since its last record", block));
+      $display("FIGURE verdict_latency_block_%0d %0d", block, latency_measured[block]);
+      if (latency_expected[block][16] && latency_measured[block] != int'(latency_expected[block][15:0]))
+        fail($sformatf("verdict of block %0d offered %0d cycles after its last record, expected %0d", block,
+                       latency_measured[block], latency_expected[block][15:0]));
+      if (latency_measured[block] > int'(latency_expected[block][15:0]))
+        fail($sformatf("verdict of block %0d offered %0d cycles after its last record, limit %0d", block,
+                       latency_measured[block], latency_expected[block][15:0]));
     end
   endtask
 
@@ -650,6 +671,7 @@ module manus_ra_tb;
             result_stall(int'(payload[47:32]));
           join_none
         end
+        COMMAND_LATENCY: latency_expected[int'(payload[11:0])] = payload[48:32];
         default: fail($sformatf("unknown stimulus command at entry %0d", position));
       endcase
     end
@@ -667,6 +689,7 @@ module manus_ra_tb;
     repeat (300) @(negedge clk_core);
     if (result_pending)
       fail("extra result word after the case");
+    check_expected_latency();
     $display("case %s: %0d records, %0d verdicts, %0d spare words checked", name, record_transfers,
              verdict_total, spare_total);
   endtask
@@ -698,6 +721,22 @@ module manus_ra_tb;
     $display("FIGURE cycles %0d", final_verdict_cycle - first_transfer_cycle);
     if (strict && ingress_stall_cycles != 0)
       fail($sformatf("%0d ingress stall cycles with no spare assigned", ingress_stall_cycles));
+  endtask
+
+  // A freeze holds R0 and shows at the pins as stall cycles beyond the notices, since with
+  // res_ready high and blocks of 256 records nothing else stops the ingress.
+  task automatic check_notice_stalls();
+    int notices;
+    notices = 0;
+    foreach (notice_pairs[key])
+      if (key % 256 < 250)
+        notices++;
+    $display("FIGURE %s_stall_cycles %0d", case_name, ingress_stall_cycles);
+    $display("FIGURE %s_notice_slices %0d", case_name, notices);
+    if (ready_low_cycle >= first_transfer_cycle)
+      fail("res_ready fell while the notice stalls were counted");
+    if (ingress_stall_cycles > notices)
+      fail($sformatf("%0d ingress stall cycles for %0d notices with res_ready high", ingress_stall_cycles, notices));
   endtask
 
   task automatic run_workload();
@@ -1283,6 +1322,10 @@ module manus_ra_tb;
       end
       "latency": begin
         run_case("latency");
+        run_case("spare_burst");
+        check_notice_stalls();
+        run_case("notice_edge");
+        check_notice_stalls();
         $display("FIGURE verdict_latency_cycles %0d", latency_max);
       end
       "dies": begin
