@@ -239,3 +239,41 @@ cycle instead of two.
      - None in the design. A case in which the block behind a scan with a full spare queue
        counts a column in nearly every record gives 134 to 335 such cycles.
      - planned: that case in ``test=queue``
+
+Fifth review: the S7 pool write and the final-window mask
+---------------------------------------------------------
+
+After run route-03 the pool entries moved from S6 to a new stage S7, and the final-window
+slices' assigned mask was formed from the registered union and prefix counts only (see the
+microarchitecture note, section Solver). The review worked these cases through the RTL and ran
+the testbench at ``SPARES`` 24 and 12, with assertions in a copy of ``ra_alloc`` that the
+final-window mask equals the shared one whenever it is used (4,080 such cycles a bench pass, 0
+failures) and that every pool entry equals the one that the S6 write would have given:
+
+* a POOL read captured in the cycle of the S7 write, one cycle before and one cycle after
+* two slices of one group in a row, one at S7 and the next at S6
+* a freeze of 1 or 2 cycles with an assigning slice at S6, and a freeze while its entries wait
+  at S7
+* a die start with an entry waiting at S7
+* a final-window slice at S5 together with ``s5_first``, which the slice decode rules out
+
+Every case held. An entry is written once in a die, since the free count only falls between die
+starts, and a read in the cycle of its write returns 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The testbench reads the pools only at idle checkpoints, so no POOL read meets an entry
+       waiting at S7. The promise that an entry reads as 0 or its final value is then held only
+       by the assertions above, outside the testbench.
+     - low
+     - None in the design. POOL reads during a running die, timed to the spares that the model
+       assigns, would reach S7.
+     - planned: such reads in ``test=apb``
