@@ -13,7 +13,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HO
 RTL_FILES = $(wildcard rtl/*.sv)
 FLOOR_FILES = flow/config.mk flow/floorplan.py flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl
 
-.PHONY: synth floorplan place cts route final flow-images
+.PHONY: synth floorplan place cts route final flow-images final-image
 
 # SYNTHESIS
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -67,6 +67,12 @@ IHP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 flow-images: $(FLOW_RESULTS)/3_place.odb
 	echo "read_db $<; write_def $(FLOW_BUILD)/3_place.def" | openroad -no_init -exit
 	IMAGE_DEF=$(FLOW_BUILD)/3_place.def IMAGE_FILE=$(FLOW_BUILD)/3_place.png \
+	  IMAGE_LYP=$(IHP_PLATFORM)/sg13g2.lyp \
+	  IMAGE_LEFS="$(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(wildcard $(SRAM_LEF_DIR)/RM_IHPSG13_*P_*_c2_bm_bist.lef)" \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -r flow/place_image.py
+
+final-image: $(FLOW_RESULTS)/6_final.odb
+	IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_BUILD)/6_final.png IMAGE_WIDTH=1500 \
 	  IMAGE_LYP=$(IHP_PLATFORM)/sg13g2.lyp \
 	  IMAGE_LEFS="$(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(wildcard $(SRAM_LEF_DIR)/RM_IHPSG13_*P_*_c2_bm_bist.lef)" \
 	  QT_QPA_PLATFORM=offscreen klayout -zz -r flow/place_image.py

@@ -21,4 +21,5 @@ view.zoom_fit()
 # PLACEMENT
 for layer in view.each_layer():
     layer.visible = not any(name in layer.name for name in ("Metal2", "Metal3", "Metal4", "TopMetal2"))
-view.save_image(os.environ["IMAGE_FILE"], 3000, 760)
+width = int(os.environ.get("IMAGE_WIDTH", "3000"))
+view.save_image(os.environ["IMAGE_FILE"], width, width * 760 // 3000)

@@ -78,3 +78,23 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - not run
      - 656,149
      - ``place_03.rst``
+   * - route-03
+     - 37eace3
+     - global route (stopped in detailed route)
+     - -0.293 (global route)
+     - -6.0
+     - met with 0.15 ns margin (global route)
+     - 0
+     - not run
+     - not recorded
+     - ``route_03.rst``
+   * - route-04
+     - e9d6bf4
+     - GDS, full sign-off
+     - -0.085 (sign-off)
+     - -0.285
+     - met (all modes and corners)
+     - 0
+     - 0
+     - 725,958
+     - ``route_04.rst``
