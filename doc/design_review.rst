@@ -238,7 +238,8 @@ cycle instead of two.
      - low
      - None in the design. A case in which the block behind a scan with a full spare queue
        counts a column in nearly every record gives 134 to 335 such cycles.
-     - planned: that case in ``test=queue``
+     - ``test=queue`` (case ``queue_tally``, in which each of 19 freezes holds a step at R3,
+       1,254 cycles in all)
 
 Fifth review: the S7 pool write and the final-window mask
 ---------------------------------------------------------
@@ -276,4 +277,5 @@ starts, and a read in the cycle of its write returns 0.
      - low
      - None in the design. POOL reads during a running die, timed to the spares that the model
        assigns, would reach S7.
-     - planned: such reads in ``test=apb``
+     - ``test=apb`` (case ``pool_read``, with POOL reads throughout the die, 24 of them taken
+       in the S6 or S7 cycle of their entry)

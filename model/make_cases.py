@@ -583,6 +583,101 @@ def queue_fill(spares):
     return case
 
 
+# FOURTH REVIEW 1: FREEZE WITH A TALLY STEP AT R3
+def record_slots(notice_slices, count):
+    """R0 cycle of each record of the block behind a scan, from the scanned block's last record in
+    the pin register, with every notice taking the R0 slot one cycle after its S5."""
+    taken = {8 + slice_index for slice_index in notice_slices}
+    slots = []
+    cycle = 2
+    while len(slots) < count:
+        if cycle not in taken:
+            slots.append(cycle)
+        cycle += 1
+    return slots
+
+
+def queue_tally(spares):
+    # The scan assigns one spare in each of 25 to 36 earlier slices and in slices 248 to 255, so
+    # that the 33rd queue entry freezes it anywhere from slice 224 to the end, and from slice 248
+    # on twice. The block behind counts a new column in nearly every record. Each of its planes
+    # fails exactly the free spares of every group, and one plane one column more in one group, so
+    # that a tally step applied twice or lost, or a notice lost during the freeze, changes the
+    # verdict.
+    free = 8
+    budgets = [3 + free] * 7 + [spares]
+    case = Case("queue_tally", spares, 23, block_threshold=1, budgets=budgets)
+    rng = case.random
+    number = 1500
+    # Group 7 takes early - 13 spares, so a SPARES below 24 drops the dies with most early slices
+    earlies = [early for early in list(range(25, 37)) + list(range(26, 33)) if early - 13 <= spares]
+    for die, early in enumerate(earlies):
+        if die:
+            case.die_start()
+        slices = []
+        for group in range(7):
+            slices += rng.sample(range(32 * group, 32 * group + 32), 3)
+        slices += rng.sample(range(224, 248), early - 21)
+        slices = sorted(slices) + list(range(248, 256))
+        scanned = [8 * slice_index + rng.randrange(8) for slice_index in slices]
+        records = [(rng.randrange(PLANES), column, 6) for column in scanned]
+        rng.shuffle(records)
+        case.block(number, records, filler=256 - len(records))
+        assert case.spare_columns(number) == scanned
+        case.stall(0)
+
+        # new columns, exactly the free spares of each group and plane
+        over_plane = die % PLANES
+        over_group = rng.randrange(7)
+        bins = {}
+        for plane in range(PLANES):
+            for group in range(GROUPS):
+                if group == 7:
+                    pool = [column for column in range(1984, 2048) if column not in scanned]
+                else:
+                    pool = [column for column in range(256 * group, 256 * group + 256) if column not in scanned]
+                size = case.model.free[group] + int((plane, group) == (over_plane, over_group))
+                bins[plane, group] = [(plane, column, 6) for column in rng.sample(pool, size)]
+
+        # Records in order of their R0 slots. When the freeze begins, slice k + 2 waits at S5, and
+        # the R0 slot of cycle 6 + k, k being the 33rd assigning slice, waits at R3. Where that slot
+        # is a record and slice k + 2 is in the final window, its column goes there, so that its
+        # correction meets the waiting step. Otherwise the over group's records go around it. The
+        # other scanned columns are counted before or at their decision.
+        length = sum(len(chosen) for chosen in bins.values()) + len(scanned)
+        notices = [slice_index for slice_index in slices if slice_index <= 249]
+        slots = record_slots(notices, length)
+        frozen_slice = slices[32]
+        frozen = slots.index(6 + frozen_slice) if 6 + frozen_slice in slots else None
+        order = [None] * length
+        pending = list(zip(slices, scanned))
+        if frozen is not None and 250 <= frozen_slice + 2 <= 255:
+            column = scanned[slices.index(frozen_slice + 2)]
+            order[frozen] = ((over_plane + 1) % PLANES, column, 6)
+            pending.remove((frozen_slice + 2, column))
+        else:
+            frozen = min(index for index, slot in enumerate(slots) if slot >= 6 + frozen_slice)
+            run = bins.pop((over_plane, over_group))
+            for offset, record in enumerate(run):
+                order[frozen - len(run) // 2 + offset] = record
+        for slice_index, column in pending:
+            if slice_index <= 249:
+                r2_cycle = 7 + slice_index - rng.choice([0, 1, 2, 3, 5, 10, 30])
+            else:
+                r2_cycle = 7 + slice_index + rng.choice([-4, -3, -2, -1, -1, 0])
+            free_positions = [index for index, record in enumerate(order) if record is None]
+            earlier = [index for index in free_positions if slots[index] + 2 <= r2_cycle]
+            order[max(earlier) if earlier else free_positions[0]] = (rng.randrange(PLANES), column, 6)
+        rest = [record for chosen in bins.values() for record in chosen]
+        rng.shuffle(rest)
+        order = [record if record is not None else rest.pop() for record in order]
+        assert not rest
+        case.block(number + 1, order)
+        verdict = case.verdict_of(number + 1)
+        assert verdict["retired"] == 1 << over_plane
+        number += 2
+    return case
+
 # RANDOM TRAFFIC
 def random_traffic(spares):
     case = Case("random", spares, 9, bit_threshold=3, block_threshold=2, budgets=[6, 9, 12, 16, 2, 0, 7, 31])
@@ -643,6 +738,19 @@ def count_read(spares):
     case.checkpoint(every_counter=True)
     return case
 
+
+# FIFTH REVIEW 1: POOL READS DURING A DIE
+def pool_read(spares):
+    # Each block takes one spare in every fourth slice, so that its scan writes a pool entry every
+    # fourth cycle while the testbench reads the pools. Three blocks fill the pools at SPARES = 24.
+    case = Case("pool_read", spares, 24, block_threshold=1)
+    rng = case.random
+    for phase in range(3):
+        records = [(rng.randrange(PLANES), 8 * slice_index + rng.randrange(8), 5)
+                   for slice_index in range(phase, 256, 4)]
+        rng.shuffle(records)
+        case.block(1600 + phase, records, filler=256 - len(records))
+    return case
 
 # RECORDS AT THE START OF A DRAIN
 def drain(spares):
@@ -710,9 +818,11 @@ def build(spares):
         dies(spares),
         queue(spares),
         queue_fill(spares),
+        queue_tally(spares),
         random_traffic(spares),
         apb_table(spares),
         count_read(spares),
+        pool_read(spares),
         drain(spares),
         traffic("traffic", spares, 14),
         traffic("traffic2", spares, 15),

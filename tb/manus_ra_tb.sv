@@ -145,8 +145,10 @@ module manus_ra_tb;
 
   // RESULT AND RECORD STATISTICS
   int verdict_count = 0;
+  int verdicts_offered = 0;
   int spare_count = 0;
   int unsigned last_transfers [$];
+  int unsigned last_pin_cycle [int];
   int unsigned latency_max = 0;
   logic [16:0] latency_expected [int];   // bit 16 asks for the exact figure
   int unsigned latency_measured [int];
@@ -168,6 +170,8 @@ module manus_ra_tb;
   bit stimulus_abort = 1'b0;
   bit table_reader_on = 1'b0;
   bit reader_running = 1'b0;
+  bit pool_reader_on = 1'b0;
+  bit pool_reader_running = 1'b0;
   int table_index [64];
   bit notice_pairs [int];
   int unsigned page = 0;
@@ -223,8 +227,10 @@ module manus_ra_tb;
     read_file("readback");
     readback_position = 0;
     verdict_count = 0;
+    verdicts_offered = 0;
     spare_count = 0;
     last_transfers.delete();
+    last_pin_cycle.delete();
     notice_pairs.delete();
     latency_expected.delete();
     latency_measured.delete();
@@ -314,6 +320,8 @@ module manus_ra_tb;
             result_pending = 1'b1;
             pending_word = res_data;
             pending_reset_count = core_reset_count;
+            if (res_data[31:30] == 2'b01)
+              verdicts_offered++;
             if (res_data[31:30] == 2'b01 && last_transfers.size() > 0)
               check_latency(last_transfers.pop_front());
           end else if (res_data !== pending_word) begin
@@ -384,8 +392,10 @@ module manus_ra_tb;
           first_transfer_cycle = core_cycle + 1;
         end
         record_transfers++;
-        if (word[53])
+        if (word[53]) begin
           last_transfers.push_back(core_cycle + 1);
+          last_pin_cycle[int'(word[13:2])] = core_cycle + 1;
+        end
         @(negedge clk_core);
         return;
       end
@@ -592,9 +602,10 @@ module manus_ra_tb;
     logic [47:0] entry;
     logic [31:0] data;
 
-    // The table reader also writes COUNTER_SELECT, so it stops first
+    // The readers share the APB port and the table reader writes COUNTER_SELECT, so they stop first
     table_reader_on = 1'b0;
-    wait (!reader_running);
+    pool_reader_on = 1'b0;
+    wait (!reader_running && !pool_reader_running);
     forever begin
       if (readback_position >= readback_count)
         fail("readback list ended early");
@@ -1163,6 +1174,93 @@ module manus_ra_tb;
     reader_running = 1'b0;
   endtask
 
+  // Reads are aimed at the pool entry that the scan writes when the core takes the read. An entry
+  // of a spare in slice s is written at S7, 9 + s cycles after the block's last record enters the
+  // pin register. With this lead from the reader's pclk edge, most reads are taken between S3 and
+  // S8 of the aimed slice.
+  localparam int POOL_READ_LEAD = 7;
+  int pool_reads = 0;
+  int pool_reads_aimed = 0;
+
+  task automatic pool_reader();
+    logic [8:0] final_entry [8][32];
+    int verdict_index [8][32];
+    logic [31:0] data;
+    int spare_group;
+    int spare_index;
+    int group;
+    int index;
+    int aim;
+    int distance;
+    int nearest;
+    int offered;
+    int unsigned written;
+    int resolved [$];
+    int chosen;
+    pool_reader_running = 1'b1;
+    wait (records_started || !pool_reader_on);
+    foreach (final_entry[group_number, entry]) begin
+      final_entry[group_number][entry] = '0;
+      verdict_index[group_number][entry] = -1;
+    end
+    for (int spare = 0; spare < spare_total; spare++) begin
+      spare_group = int'(spare_expected[spare][22:20]);
+      spare_index = int'(spare_expected[spare][27:23]);
+      final_entry[spare_group][spare_index] = {1'b1, spare_expected[spare][19:12]};
+      for (int verdict = 0; verdict < verdict_total; verdict++)
+        if (verdict_expected[verdict][11:0] == spare_expected[spare][11:0])
+          verdict_index[spare_group][spare_index] = verdict;
+    end
+
+    while (pool_reader_on) begin
+      @(negedge pclk);
+      group = $urandom_range(0, 7);
+      index = $urandom_range(0, 31);
+      if (pool_reads % 3 == 2) begin
+        // an entry of a block whose verdict has been offered
+        resolved.delete();
+        for (int spare = 0; spare < spare_total; spare++)
+          if (verdict_index[spare_expected[spare][22:20]][spare_expected[spare][27:23]] < verdicts_offered)
+            resolved.push_back(spare);
+        if (resolved.size() > 0) begin
+          chosen = resolved[$urandom_range(0, resolved.size() - 1)];
+          group = int'(spare_expected[chosen][22:20]);
+          index = int'(spare_expected[chosen][27:23]);
+        end
+      end else begin
+        // the entry written nearest to the cycle in which the core takes the read
+        aim = int'(core_cycle) + POOL_READ_LEAD + pool_reads % 5 - 2;
+        nearest = 3;
+        for (int spare = 0; spare < spare_total; spare++) begin
+          if (last_pin_cycle.exists(int'(spare_expected[spare][11:0]))) begin
+            written = last_pin_cycle[int'(spare_expected[spare][11:0])] + 9 + int'(spare_expected[spare][22:15]);
+            distance = int'(written) - aim;
+            if (distance < 0)
+              distance = -distance;
+            if (distance < nearest) begin
+              nearest = distance;
+              group = int'(spare_expected[spare][22:20]);
+              index = int'(spare_expected[spare][27:23]);
+            end
+          end
+        end
+        if (nearest < 3)
+          pool_reads_aimed++;
+      end
+      pool_reads++;
+      offered = verdicts_offered;
+      read_register(POOL_BASE + 12'(4 * (32 * group + index)), data);
+      if (data !== '0 && data !== {23'd0, final_entry[group][index]})
+        fail($sformatf("pool entry %0d of group %0d reads %08h during the die, final value %03h", index, group,
+                       data, final_entry[group][index]));
+      if (verdict_index[group][index] >= 0 && offered > verdict_index[group][index]
+          && data !== {23'd0, final_entry[group][index]})
+        fail($sformatf("pool entry %0d of group %0d reads %08h after its block's verdict, expected %03h", index,
+                       group, data, final_entry[group][index]));
+    end
+    pool_reader_running = 1'b0;
+  endtask
+
   task automatic check_register(input logic [11:0] address, input logic [31:0] mask);
     logic [31:0] patterns [3];
     patterns[0] = 32'hFFFF_FFFF;
@@ -1271,6 +1369,23 @@ module manus_ra_tb;
         table_reader_on = 1'b0;
       end
     join
+
+    // pool reads meeting the pool writes
+    pool_reads = 0;
+    pool_reads_aimed = 0;
+    repeat (3) begin
+      records_started = 1'b0;
+      pool_reader_on = 1'b1;
+      fork
+        pool_reader();
+        begin
+          run_case("pool_read");
+          pool_reader_on = 1'b0;
+        end
+      join
+    end
+    $display("FIGURE pool_reads_in_die %0d", pool_reads);
+    $display("FIGURE pool_reads_aimed %0d", pool_reads_aimed);
   endtask
 
   // RUN SELECTION
@@ -1335,6 +1450,7 @@ module manus_ra_tb;
       "queue": begin
         run_case("queue");
         run_case("queue_fill");
+        run_case("queue_tally");
         $display("FIGURE queue_full_stalls %0d", queue_full_stalls);
       end
       "random": begin
