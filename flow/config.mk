@@ -59,13 +59,15 @@ export POST_FLOORPLAN_TCL = $(MANUS_FLOW_DIR)/scan_replace.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Repair at global route judged route-04 met by 0.02 ns, and sign-off on the
-# extracted design read -0.085 ns on the same paths (weak gates on long
-# enable nets), so setup is repaired with 0.1 ns in hand.
-export SETUP_SLACK_MARGIN = 0.1
-# An SRAM output read 65.6 fF against its 64 fF limit at the fast corner
-# after extraction, so loads are repaired to 90% of each limit.
+# Sign-off reads the slow corner's wires at 12% more capacitance than the
+# platform's values, and route-04, repaired at nominal values, missed setup
+# by 0.085 ns there. Each corner gets its own wire RC (layer_rc.tcl), and
+# setup, loads and slews are repaired with some margin on top, for the
+# difference between the estimate at global route and extraction.
+export LAYER_PARASITICS_FILE = $(MANUS_FLOW_DIR)/layer_rc.tcl
+export SETUP_SLACK_MARGIN = 0.05
 export CAP_MARGIN = 10
+export SLEW_MARGIN = 10
 # The flow repairs hold at the slow and fast corners only, and sign-off also
 # times the typical one, where SRAM address hold read 0.1 ns worse, so the
 # repair keeps a margin of 0.15 ns.

@@ -13,7 +13,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HO
 RTL_FILES = $(wildcard rtl/*.sv)
 FLOOR_FILES = flow/config.mk flow/floorplan.py flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl
 
-.PHONY: synth floorplan place cts route final flow-images final-image
+.PHONY: synth floorplan place cts route final eco flow-images final-image
 
 # SYNTHESIS
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -59,6 +59,25 @@ final: $(FLOW_RESULTS)/6_final.odb
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
+
+# ECO
+# Cells on the paths that the extracted design still misses are resized on the routed database,
+# SRAM pin loads and slews are buffered, and only the touched nets are routed again.
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/manus_ra/eco
+ECO_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/manus_ra/eco
+
+eco: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/layer_rc.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	MANUS_ECO_IN=$(FLOW_RESULTS) MANUS_ECO_OUT=$(ECO_RESULTS) MANUS_FLOW_DIR=$(CURDIR)/flow \
+	  MANUS_FLOW_SDC=$(CURDIR)/constraints/manus_ra_flow.sdc MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  NUM_CORES=$(NUM_CORES) openroad -exit -no_init flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # PICTURES
 SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef

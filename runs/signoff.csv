@@ -1,24 +1,31 @@
 name,figure,value
 manus_ra,bench_cycles,9434
 manus_ra,bench_ingress_stall_cycles,61
+manus_ra,bench_notice_edge_notice_slices,16
+manus_ra,bench_notice_edge_stall_cycles,16
 manus_ra,bench_notice_slices,63
 manus_ra,bench_queue_full_stalls,29
 manus_ra,bench_shift_end_ns,44670
 manus_ra,bench_shift_start_ns,4670
+manus_ra,bench_spare_burst_notice_slices,45
+manus_ra,bench_spare_burst_stall_cycles,45
+manus_ra,bench_verdict_latency_block_1300,265
+manus_ra,bench_verdict_latency_block_1302,265
+manus_ra,bench_verdict_latency_block_1401,268
 manus_ra,bench_verdict_latency_cycles,265
 manus_ra,bench_workload_end_ns,104492
 manus_ra,bench_workload_start_ns,4664
-manus_ra,cell_area_um2,741547
+manus_ra,cell_area_um2,727856
 manus_ra,core_area_um2,2.92952e+06
 manus_ra,die_area_um2,3.0276e+06
-manus_ra,excepted_endpoints,22920
+manus_ra,excepted_endpoints,23285
 manus_ra,exceptions,22
-manus_ra,hold_slack_ns,-0.053286
+manus_ra,hold_slack_ns,0.037041
 manus_ra,ingress_stalls_beyond_notices,-2
 manus_ra,max_delays_ns,34.333
 manus_ra,period_ns,8.333
-manus_ra,power_mw,73.127
-manus_ra,setup_slack_ns,-0.763254
-manus_ra,synth_cells,41415
-manus_ra,timed_endpoints,52772
-manus_ra,wire_length_um,2.69273e+06
+manus_ra,power_mw,71.7272
+manus_ra,setup_slack_ns,-0.394859
+manus_ra,synth_cells,40308
+manus_ra,timed_endpoints,53591
+manus_ra,wire_length_um,2.67187e+06
