@@ -33,17 +33,17 @@ check-floorplan: place
 	openroad -python -exit flow/check_floorplan.py --odb $(FLOW_RESULTS)/3_place.odb --config flow/config.mk
 
 # SIGN-OFF
-signoff: final
+signoff: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory shift-sim xcheck clock-report || status=1; \
 	exit $$status
 
-clock-report: $(FLOW_RESULTS)/6_final.odb
+clock-report: $(FINAL_RESULTS)/6_final.odb
 	status=0; \
 	for corner in slow fast; do \
 	  for mode in func shift; do \
-	    MANUS_PROJECT=$(CURDIR) MANUS_DB=$< MANUS_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    MANUS_PROJECT=$(CURDIR) MANUS_DB=$< MANUS_SPEF=$(FINAL_RESULTS)/6_final.spef \
 	    MANUS_CORNER=$$corner MANUS_MODE=$$mode openroad -exit -no_init flow/clock_report.tcl \
 	      > $(BUILD)/clock_report_$${mode}_$${corner}.log 2>&1 || status=1; \
 	    grep -E '^(ok|FAIL|clock report|parasitics)' $(BUILD)/clock_report_$${mode}_$${corner}.log; \
@@ -52,14 +52,14 @@ clock-report: $(FLOW_RESULTS)/6_final.odb
 	exit $$status
 
 # HAND-OFF VIEWS
-views: $(FLOW_RESULTS)/6_final.odb
+views: $(FINAL_RESULTS)/6_final.odb
 	mkdir -p $(BUILD)/views
-	cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/views/manus_ra.gds
-	cp $(FLOW_RESULTS)/6_final.v $(BUILD)/views/manus_ra.v
-	cp $(FLOW_RESULTS)/6_final.spef $(BUILD)/views/manus_ra.spef
+	cp $(FINAL_RESULTS)/6_final.gds $(BUILD)/views/manus_ra.gds
+	cp $(FINAL_RESULTS)/6_final.v $(BUILD)/views/manus_ra.v
+	cp $(FINAL_RESULTS)/6_final.spef $(BUILD)/views/manus_ra.spef
 	cp constraints/manus_ra_func.sdc constraints/manus_ra_shift.sdc constraints/manus_ra_capture.sdc $(BUILD)/views/
 	for corner in slow typ fast; do \
-	  MANUS_PROJECT=$(CURDIR) MANUS_DB=$< MANUS_SPEF=$(FLOW_RESULTS)/6_final.spef MANUS_VIEWS=$(BUILD)/views \
+	  MANUS_PROJECT=$(CURDIR) MANUS_DB=$< MANUS_SPEF=$(FINAL_RESULTS)/6_final.spef MANUS_VIEWS=$(BUILD)/views \
 	  MANUS_CORNER=$$corner openroad -exit -no_init flow/write_views.tcl > $(BUILD)/views/$$corner.log 2>&1 || exit 1; \
 	done
 

@@ -65,6 +65,7 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 # SRAM pin loads and slews are buffered, and only the touched nets are routed again.
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/manus_ra/eco
 ECO_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/manus_ra/eco
+FINAL_RESULTS = $(ECO_RESULTS)
 
 eco: $(ECO_RESULTS)/6_final.odb
 
@@ -90,8 +91,8 @@ flow-images: $(FLOW_RESULTS)/3_place.odb
 	  IMAGE_LEFS="$(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(wildcard $(SRAM_LEF_DIR)/RM_IHPSG13_*P_*_c2_bm_bist.lef)" \
 	  QT_QPA_PLATFORM=offscreen klayout -zz -r flow/place_image.py
 
-final-image: $(FLOW_RESULTS)/6_final.odb
-	IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_BUILD)/6_final.png IMAGE_WIDTH=1500 \
+final-image: $(FINAL_RESULTS)/6_final.odb
+	IMAGE_DEF=$(FINAL_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_BUILD)/6_final.png IMAGE_WIDTH=1500 \
 	  IMAGE_LYP=$(IHP_PLATFORM)/sg13g2.lyp \
 	  IMAGE_LEFS="$(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(wildcard $(SRAM_LEF_DIR)/RM_IHPSG13_*P_*_c2_bm_bist.lef)" \
 	  QT_QPA_PLATFORM=offscreen klayout -zz -r flow/place_image.py
@@ -108,8 +109,8 @@ $(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb
 
 .PHONY: shift-sim shift-sim-place xcheck
 
-shift-sim: $(FLOW_RESULTS)/6_final.v
-	$(PYTHON) tests/scan/shift_sim.py $< --work $(FLOW_BUILD)/shift_sim/final
+shift-sim: $(FINAL_RESULTS)/6_final.odb
+	$(PYTHON) tests/scan/shift_sim.py $(FINAL_RESULTS)/6_final.v --work $(FLOW_BUILD)/shift_sim/final
 
 shift-sim-place: $(FLOW_RESULTS)/3_place.v
 	$(PYTHON) tests/scan/shift_sim.py $< --work $(FLOW_BUILD)/shift_sim/place

@@ -2,7 +2,8 @@ include = "signoff/manus_ra.limits.toml"
 design = "design.json"
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/manus_ra/base"
+# The ECO stage (make eco) gives the final database.
+results = "build/flow/results/ihp-sg13g2/manus_ra/eco"
 final = "6_final"
 # The shift workload's power and IR: -D workload=shift -D power_mode=shift
 workload = "workload"
