@@ -69,6 +69,42 @@ remove_fillers
 source $::env(MANUS_FLOW_DIR)/fastroute.tcl
 source $::env(MANUS_FLOW_DIR)/pre_global_route.tcl
 repair_design -cap_margin 10 -slew_margin 10
+
+# SRAM PINS
+# repair_design judges a net that it buffers without its wires, and the first ECO of route-06
+# left three SRAM inputs over their slew limit and one SRAM output over its load limit. Each
+# macro pin within 10% of its limit gets a buffer of its own beside the pin.
+set units [$block getDbUnitsPerMicron]
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+    if {[$iterm isInputSignal]} {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > 0.536} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location -buffer_name sram_pin_buffer_$pin_buffers
+        incr pin_buffers
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      set load [[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max]
+      if {$load > 57.6e-15} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -location $location -buffer_name sram_pin_buffer_$pin_buffers
+        incr pin_buffers
+      }
+    }
+  }
+}
+puts "ECO: $pin_buffers SRAM pin buffers"
+
 repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap -verbose
 repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap,buffer -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
@@ -111,6 +147,8 @@ foreach net [$block getNets] {
 }
 puts "ECO: $touched new, resized or moved cells; every net routed again"
 global_route -congestion_report_file $::env(MANUS_ECO_OUT)/eco_congestion.rpt
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
 set route_args [list -or_seed 42 -output_drc $::env(MANUS_ECO_OUT)/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 if {[check_antennas]} {

@@ -4,7 +4,9 @@ manus_ra,bench_ingress_stall_cycles,61
 manus_ra,bench_notice_edge_notice_slices,16
 manus_ra,bench_notice_edge_stall_cycles,16
 manus_ra,bench_notice_slices,63
-manus_ra,bench_queue_full_stalls,29
+manus_ra,bench_pool_reads_aimed,81
+manus_ra,bench_pool_reads_in_die,183
+manus_ra,bench_queue_full_stalls,48
 manus_ra,bench_shift_end_ns,44670
 manus_ra,bench_shift_start_ns,4670
 manus_ra,bench_spare_burst_notice_slices,45
@@ -15,17 +17,17 @@ manus_ra,bench_verdict_latency_block_1401,268
 manus_ra,bench_verdict_latency_cycles,265
 manus_ra,bench_workload_end_ns,104492
 manus_ra,bench_workload_start_ns,4664
-manus_ra,cell_area_um2,727856
+manus_ra,cell_area_um2,736637
 manus_ra,core_area_um2,2.92952e+06
 manus_ra,die_area_um2,3.0276e+06
-manus_ra,excepted_endpoints,23285
+manus_ra,excepted_endpoints,23305
 manus_ra,exceptions,22
-manus_ra,hold_slack_ns,0.037041
+manus_ra,hold_slack_ns,0.098392
 manus_ra,ingress_stalls_beyond_notices,-2
 manus_ra,max_delays_ns,34.333
 manus_ra,period_ns,8.333
-manus_ra,power_mw,71.7272
-manus_ra,setup_slack_ns,-0.394859
+manus_ra,power_mw,73.6602
+manus_ra,setup_slack_ns,0.103541
 manus_ra,synth_cells,40308
-manus_ra,timed_endpoints,53591
-manus_ra,wire_length_um,2.67187e+06
+manus_ra,timed_endpoints,53601
+manus_ra,wire_length_um,2.70158e+06
