@@ -98,3 +98,33 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - 0
      - 725,958
      - ``route_04.rst``
+   * - route-05
+     - e9d6bf4
+     - GDS, full sign-off
+     - -0.395 (sign-off)
+     - -2.44
+     - met (all modes and corners)
+     - 0
+     - 0
+     - 727,860
+     - ``route_05.rst``
+   * - route-06
+     - 63c73c6
+     - GDS, timing and electrical checks
+     - -0.007 (sign-off)
+     - -0.007
+     - met (all modes and corners)
+     - 0
+     - not run
+     - not recorded
+     - ``route_06.rst``
+   * - route-06 ECO
+     - 1afcb4b
+     - GDS, full sign-off, SIGNOFF PASS
+     - +0.253 (sign-off)
+     - 0
+     - +0.096 (fast)
+     - 0
+     - 0
+     - 736,351
+     - ``route_06.rst``

@@ -8,39 +8,47 @@ and assigns spare columns. Verdicts and spare assignments leave on a 32-bit stre
 port holds thresholds, budgets and readback of the bad-block table, pools and counters. It is
 one flat block on IHP SG13G2 with 11 SRAM macros, about 30,000 cells and staggered-shift scan.
 
-![Routed design, run route-02](runs/route_02.png)
+![Routed design, run route-06 after its ECO](runs/route_06.png)
 
-The design is **not signed off**. The whole flow reaches a DRC- and LVS-clean GDS, and the last
-full sign-off run (route-02) ends in SIGNOFF FAIL on setup at the slow corner, a 53 ps hold miss
-and SRAM pin loads, listed in `signoff/pending`. The RTL is not frozen, because the setup miss
-needs a pipeline stage in `ra_record`.
+The design is **signed off** by the sign-off tool: `signoff run signoff/manus_ra.toml` gives
+SIGNOFF PASS with 29 checks passed on run route-06 after its ECO (commit 1afcb4b), with setup
+and hold met in `func`, `shift` and `capture` at the slow, typical and fast corners, DRC and LVS
+clean, and static IR within its limit. One target that the tool does not measure is missed by
+1 ps: the project's clock report gives a `clk_core` spread of 0.601 ns at the slow corner against
+0.6 ns (`signoff/pending`).
+
+**RTL freeze:** the RTL of commit e9d6bf4 is frozen. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow corner with OCV | 8.333 ns (120 MHz), no violation | -0.763 ns, 114 endpoints (tally update in `ra_record`) | route-02 |
-| Setup, func fast and typical; shift and capture at all corners | no violation | +0.73 ns or better | route-02 |
-| Hold, every mode and corner | no violation | -0.053 ns at worst (one scan input, fast) | route-02 |
-| Hold in shift, slow and fast | no violation | -0.018 ns slow, -0.053 ns fast (the same scan input) | route-02 |
-| Port budgets | records 3.3 ns, results 3.8 ns, APB 10 ns, scan 4.0 ns | held in the SDC; the sdc check passes, and port paths meet setup | route-02 |
-| Skew within clk_core | 0.6 ns | 0.49 ns slow, 0.23 ns fast (register arrivals); the tool's clock_skew_ns reads 0.78 ns | route-02, `make clock-report` |
-| Skew within each shift group | 0.6 ns | 0.06, 0.53, 0.20, 0.16 ns slow (group 1 with the APB registers) | route-02, `make clock-report` |
-| Hold buffers | under 8% of cell area | 1.54% | route-02, `make clock-report` |
-| Scan | 16 chains, four per group, lengths within 5% | 360 to 361 flops; shift simulation passes 16 of 16 chains on the final netlist | route-02, `make shift-sim` |
+| Setup, func, slow corner with OCV | 8.333 ns (120 MHz), no violation | +0.253 ns | route-06 ECO |
+| Setup, func typical and fast | no violation | +0.847 ns, +1.080 ns | route-06 ECO |
+| Setup, shift and capture | no violation | +0.650 ns at slow | route-06 ECO |
+| Hold, every mode and corner | no violation | +0.096 ns at worst (func and capture, fast) | route-06 ECO |
+| Hold in shift, slow and fast | no violation | +0.302 ns slow, +0.107 ns fast | route-06 ECO |
+| Port budgets | records 3.3 ns, results 3.8 ns, APB 10 ns, scan 4.0 ns | held in the SDC against the mean register arrival; the sdc, constrained and clocks checks pass; port register skew 0.311 ns | route-06 ECO |
+| Skew within clk_core | 0.6 ns | 0.601 ns slow (missed), 0.283 ns fast; the tool's clock_skew_ns reads 0.680 ns | route-06 ECO, `make clock-report` |
+| Skew within each shift group | 0.6 ns | 0.171, 0.434, 0.203, 0.142 ns slow (group 1 with the APB registers) | route-06 ECO, `make clock-report` |
+| Hold buffers | under 8% of cell area | 1.72% | route-06 ECO, `make clock-report` |
+| Scan | 16 chains, four per group, lengths within 5% | 366 to 367 flops; shift simulation passes 16 of 16 chains on the final netlist | route-06 ECO, `make shift-sim` |
 | Throughput | one record per cycle, stalls only for notices | 61 stall cycles against 63 notice slices | bench `test=workload` |
-| Verdict latency | at most 270 cycles | 265 cycles | bench `test=workload` |
-| Static IR, functional peak | 2% at 1.25 times the peak (1.6% at its own power) | 1.09% at 73.1 mW (typical corner) | route-02 |
-| Static IR, shift | the same | 0.39% at 24.4 mW (`-D workload=shift -D power_mode=shift`) | route-02 |
-| Cells | about 30,000 | 30,933 logic cells | route-02 |
+| Verdict latency | at most 270 cycles | 265 cycles (268 in the notice-edge case) | bench `test=workload`, `test=latency` |
+| Static IR, functional peak | 2% at 1.25 times the peak (1.6% at its own power) | 1.07% at 73.7 mW (typical corner) | route-06 ECO |
+| Static IR, shift | the same | 0.40% (4.8 mV) | route-06 ECO (`-D workload=shift -D power_mode=shift`) |
+| Cells | about 30,000 | 30,013 logic cells, 5,867 registers | route-06 ECO |
 | SPARES | 12 to 24, planned 16 | 24 | runs/sizing.rst |
-| Utilization | 52% | 52.96% | route-02 |
-| Outline | 4:1 | 3,480 x 870 um | route-02 |
+| Utilization | 52% | 52.78% | route-06 ECO |
+| Outline | 4:1 | 3,480 x 870 um | route-06 ECO |
 | Pin sides | records north, results and APB south, scan west | held by `flow/check_floorplan.py` in CI | CI |
-| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passes with Metal5 as top signal layer | route-02 |
+| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passes with Metal5 as top signal layer | route-06 ECO |
 
-Figures come from the runs named in `runs/README.rst`. Route-02 was built from commit 6cd8306;
-its sign-off figures are in `runs/signoff.csv`.
+Figures come from the runs named in `runs/README.rst`. Route-06 was built from commit 63c73c6
+(RTL of e9d6bf4) and its ECO from commit 1afcb4b; its sign-off figures are in
+`runs/signoff.csv`. Figures at the typical corner and the power figures rest on the SRAMs'
+typical views and are estimates.
 
 ## Layout of the repository
 
@@ -74,18 +82,21 @@ synthesis, floorplan and placement, the floorplan check, and `signoff run --earl
 database. Build results go to `build/`, which may be a link to a cache folder.
 
 Other targets: `make bench` (all testbench runs), `make synth`, `make floorplan`, `make place`,
-`make cts`, `make route`, `make final` (GDS included), `make shift-sim` (every chain on the
+`make cts`, `make route`, `make final` (GDS included), `make eco` (the timing and electrical
+ECO on the routed database, which gives the final database), `make shift-sim` (every chain on the
 final netlist), `make xcheck` (four-state reset check), `make clock-report` (skew, insertion
 and hold-buffer share), `make views` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), and
 `make signoff`, which builds everything and runs the sign-off tool and the project's own
-checks (about an hour on 8 cores).
+checks (about an hour and a half on 8 cores).
 
 ## Open items
 
-- Setup at the slow corner: the tally update of `ra_record` needs a pipeline stage. Until then
-  repair after global routing cannot converge, so that run skipped it, which leaves the hold
-  and SRAM load misses of `signoff/pending`.
-- RTL freeze waits for that change.
-- The specification's limits give `cells = 60000` as the planned size, twice the requirements' figure of
-  about 30,000; `SPARES` was set against 30,000.
+- The `clk_core` spread is 0.601 ns at the slow corner against 0.6 ns. The latest sinks are tally
+  registers on the leaves of clock group 1, the earliest the SRAM clock pins.
+- The specification's limits give `cells = 60000` as the planned size, twice the requirements'
+  figure of about 30,000; `SPARES` was set against 30,000.
 - The kit's extra DRC rules are left to release runs (`[decks] extra_rules = false`).
+- Four mutants of the full draw survive and are believed unobservable: an SRAM read enable held
+  on, two registers without reset that are reloaded within every reset, and an R0 hold term
+  that the pin gate makes redundant. One control mutant survives for the same kind of reason
+  (the die-start clear of the S7 pool stage, which the drain leaves empty).
