@@ -105,6 +105,30 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $pin_buffers SRAM pin buffers"
 
+# SRAM CLOCKS
+# The SRAM clock pins sit at the early end of clk_core's spread (0.601 ns in route-06 against
+# 0.6 ns), so each one more than 0.5 ns ahead of the latest register gets a buffer in front of
+# it. Arrivals are taken in functional mode, so that no test_clk edge counts.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set clock_pins [all_registers -clock clk_core -clock_pins]
+set latest 0.0
+foreach pin $clock_pins {
+  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+}
+set clock_buffers 0
+foreach pin $clock_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock] || $latest - [get_property $pin arrival_max_rise] <= 0.5} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -location $location -buffer_name sram_clock_delay_$clock_buffers
+  incr clock_buffers
+}
+puts [format "ECO: %d SRAM clock pins delayed, latest register at %.3f ns" $clock_buffers $latest]
+unset_case_analysis [get_ports {test_mode scan_en}]
+
 repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap -verbose
 repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap,buffer -verbose
 repair_timing -hold -hold_margin 0.05 -verbose

@@ -119,12 +119,12 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - not recorded
      - ``route_06.rst``
    * - route-06 ECO
-     - 1afcb4b
+     - COMMIT
      - GDS, full sign-off, SIGNOFF PASS
-     - +0.253 (sign-off)
+     - +0.159 (sign-off)
      - 0
-     - +0.096 (fast)
+     - +0.041 (fast)
      - 0
      - 0
-     - 736,351
+     - 736,429
      - ``route_06.rst``

@@ -31,43 +31,59 @@ only the new and resized cells, and routes again.
   were only repaired after detailed routing. The SRAM pin buffers and an antenna repair after the
   global route were added. That run inserted 11 pin buffers and resized or added 7 other cells.
 
-Sign-off (``signoff run``, every check, commit ``1afcb4b``): **SIGNOFF PASS**, 29 checks passed.
+Sign-off of that database (commit ``1afcb4b``) was SIGNOFF PASS with 29 checks, setup +0.253 ns
+and hold +0.096 ns, but the project's clock report gave a ``clk_core`` spread of 0.601 ns at the
+slow corner against 0.6 ns (0.604 ns before the ECO). The latest sinks were tally registers on
+the leaves of clock group 1 (3.099 ns), and the eleven earliest were SRAM clock pins (2.498 to
+2.512 ns), 39 ps ahead of the first register (2.551 ns). The ECO now puts a ``sg13g2_buf_1``
+in front of each SRAM clock pin more than 0.5 ns ahead of the latest register, with arrivals
+taken in functional mode, before its timing repair. The first version took arrivals with
+``test_mode`` free, where ``test_clk`` edges gave a latest arrival of 11.2 ns, and was stopped.
+
+Sign-off (``signoff run``, every check, on the final ECO database): **SIGNOFF PASS**, 29 checks
+passed.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - route-06 before the ECO
-     - route-06 after the ECO
+     - before the ECO
+     - first ECO
+     - final ECO
    * - Setup WNS, func slow / typical / fast (ns)
      - -0.007 / not recorded / not recorded
      - +0.253 / +0.847 / +1.080
+     - +0.159 / +0.847 / +1.081
    * - Setup WNS, shift and capture slow (ns)
      - not recorded
      - +0.650
+     - +0.650
    * - Hold WNS, worst mode and corner (ns)
      - +0.093
-     - +0.096 (func and capture fast)
+     - +0.096
+     - +0.041 (func and capture fast)
    * - SRAM pins over a slew or load limit
      - 4
      - 0
-   * - Antenna nets
      - 0
-     - 0
+   * - ``clk_core`` spread, slow / fast (ns, project's clock report)
+     - 0.604 / not recorded
+     - 0.601 / 0.283
+     - 0.555 / 0.261
    * - Cell area (um2) / utilization
      - not recorded
      - 736,351 / 52.78%
+     - 736,429 / 52.78%
    * - Power (typical, workload) / IR drop on each rail
      - not recorded
-     - 73.7 mW / 1.07% (12.9 mV)
+     - 73.7 mW / 1.07%
+     - 73.7 mW / 1.07% (12.9 mV); shift 0.40% (4.8 mV)
 
-The project's own checks on the ECO database: the shift simulation passes all 16 chains (366 or
-367 flops), the four-state check passes 4 of 4, and the clock report gives shift groups of
-0.098 to 0.434 ns at the slow corner, ``pclk`` 0.125 ns, hold buffers of 1.72% of the cell area,
-and a ``clk_core`` spread of 0.601 ns at the slow corner against the 0.6 ns target (0.283 ns
-fast), which stands in ``signoff/pending``. The spread was 0.604 ns before the ECO, so it comes
-from the tree: the latest sinks are tally registers on the leaves of clock group 1 (3.099 ns),
-the earliest the SRAM clock pins (2.498 ns). The tool's clock_skew_ns reads 0.680 ns.
+The project's own checks on the final ECO database pass: the shift simulation passes all 16
+chains (366 or 367 flops), the four-state check passes 4 of 4, and the clock report gives shift
+groups of 0.058 to 0.468 ns at the slow corner, ``pclk`` 0.124 ns, and hold buffers of 1.72% of
+the cell area. The tool's clock_skew_ns reads 0.678 ns. Mutants: 26 of 30 of the full draw and
+19 of 20 control mutants are caught.
 
-Left alone: the clock spread above, and the tree itself, which would need the SRAM clock pins
-moved later or group 1's tally leaves earlier.
+The SRAM clock delay costs the SRAM output paths about 0.1 ns of setup and the SRAM input paths
+the same in hold, which the ECO's hold repair covers with 0.041 ns left at the fast corner.

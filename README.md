@@ -10,12 +10,11 @@ one flat block on IHP SG13G2 with 11 SRAM macros, about 30,000 cells and stagger
 
 ![Routed design, run route-06 after its ECO](runs/route_06.png)
 
-The design is **signed off** by the sign-off tool: `signoff run signoff/manus_ra.toml` gives
-SIGNOFF PASS with 29 checks passed on run route-06 after its ECO (commit 1afcb4b), with setup
-and hold met in `func`, `shift` and `capture` at the slow, typical and fast corners, DRC and LVS
-clean, and static IR within its limit. One target that the tool does not measure is missed by
-1 ps: the project's clock report gives a `clk_core` spread of 0.601 ns at the slow corner against
-0.6 ns (`signoff/pending`).
+The design is **signed off**: `signoff run signoff/manus_ra.toml` gives SIGNOFF PASS with 29
+checks passed on run route-06 after its ECO (commit COMMIT), with setup and hold met in `func`,
+`shift` and `capture` at the slow, typical and fast corners, DRC and LVS clean and static IR
+within its limit. The project's own checks (shift simulation, four-state reset check, clock
+report) pass on the same database, and `signoff/pending` is empty.
 
 **RTL freeze:** the RTL of commit e9d6bf4 is frozen. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -24,19 +23,19 @@ report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow corner with OCV | 8.333 ns (120 MHz), no violation | +0.253 ns | route-06 ECO |
-| Setup, func typical and fast | no violation | +0.847 ns, +1.080 ns | route-06 ECO |
+| Setup, func, slow corner with OCV | 8.333 ns (120 MHz), no violation | +0.159 ns | route-06 ECO |
+| Setup, func typical and fast | no violation | +0.847 ns, +1.081 ns | route-06 ECO |
 | Setup, shift and capture | no violation | +0.650 ns at slow | route-06 ECO |
-| Hold, every mode and corner | no violation | +0.096 ns at worst (func and capture, fast) | route-06 ECO |
-| Hold in shift, slow and fast | no violation | +0.302 ns slow, +0.107 ns fast | route-06 ECO |
-| Port budgets | records 3.3 ns, results 3.8 ns, APB 10 ns, scan 4.0 ns | held in the SDC against the mean register arrival; the sdc, constrained and clocks checks pass; port register skew 0.311 ns | route-06 ECO |
-| Skew within clk_core | 0.6 ns | 0.601 ns slow (missed), 0.283 ns fast; the tool's clock_skew_ns reads 0.680 ns | route-06 ECO, `make clock-report` |
-| Skew within each shift group | 0.6 ns | 0.171, 0.434, 0.203, 0.142 ns slow (group 1 with the APB registers) | route-06 ECO, `make clock-report` |
+| Hold, every mode and corner | no violation | +0.041 ns at worst (func and capture, fast) | route-06 ECO |
+| Hold in shift, slow and fast | no violation | +0.328 ns slow, +0.107 ns fast | route-06 ECO |
+| Port budgets | records 3.3 ns, results 3.8 ns, APB 10 ns, scan 4.0 ns | held in the SDC against the mean register arrival; the sdc, constrained and clocks checks pass; port register skew 0.306 ns | route-06 ECO |
+| Skew within clk_core | 0.6 ns | 0.555 ns slow, 0.261 ns fast (register and SRAM clock arrivals); the tool's clock_skew_ns reads 0.678 ns | route-06 ECO, `make clock-report` |
+| Skew within each shift group | 0.6 ns | 0.174, 0.468, 0.153, 0.058 ns slow (group 1 with the APB registers) | route-06 ECO, `make clock-report` |
 | Hold buffers | under 8% of cell area | 1.72% | route-06 ECO, `make clock-report` |
 | Scan | 16 chains, four per group, lengths within 5% | 366 to 367 flops; shift simulation passes 16 of 16 chains on the final netlist | route-06 ECO, `make shift-sim` |
 | Throughput | one record per cycle, stalls only for notices | 61 stall cycles against 63 notice slices | bench `test=workload` |
 | Verdict latency | at most 270 cycles | 265 cycles (268 in the notice-edge case) | bench `test=workload`, `test=latency` |
-| Static IR, functional peak | 2% at 1.25 times the peak (1.6% at its own power) | 1.07% at 73.7 mW (typical corner) | route-06 ECO |
+| Static IR, functional peak | 2% at 1.25 times the peak (1.6% at its own power) | 1.07% (12.9 mV) at 73.7 mW (typical corner) | route-06 ECO |
 | Static IR, shift | the same | 0.40% (4.8 mV) | route-06 ECO (`-D workload=shift -D power_mode=shift`) |
 | Cells | about 30,000 | 30,013 logic cells, 5,867 registers | route-06 ECO |
 | SPARES | 12 to 24, planned 16 | 24 | runs/sizing.rst |
@@ -91,8 +90,6 @@ checks (about an hour and a half on 8 cores).
 
 ## Open items
 
-- The `clk_core` spread is 0.601 ns at the slow corner against 0.6 ns. The latest sinks are tally
-  registers on the leaves of clock group 1, the earliest the SRAM clock pins.
 - The specification's limits give `cells = 60000` as the planned size, twice the requirements'
   figure of about 30,000; `SPARES` was set against 30,000.
 - The kit's extra DRC rules are left to release runs (`[decks] extra_rules = false`).
@@ -100,3 +97,6 @@ checks (about an hour and a half on 8 cores).
   on, two registers without reset that are reloaded within every reset, and an R0 hold term
   that the pin gate makes redundant. One control mutant survives for the same kind of reason
   (the die-start clear of the S7 pool stage, which the drain leaves empty).
+- `make signoff` has not yet been run end to end from a clean checkout. Its stages were run one
+  by one on one build folder (`make final`, `make eco`, `signoff run`, `make shift-sim
+  clock-report xcheck`).
