@@ -119,7 +119,7 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - not recorded
      - ``route_06.rst``
    * - route-06 ECO
-     - COMMIT
+     - 7f7f714
      - GDS, full sign-off, SIGNOFF PASS
      - +0.159 (sign-off)
      - 0

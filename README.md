@@ -11,7 +11,7 @@ one flat block on IHP SG13G2 with 11 SRAM macros, about 30,000 cells and stagger
 ![Routed design, run route-06 after its ECO](runs/route_06.png)
 
 The design is **signed off**: `signoff run signoff/manus_ra.toml` gives SIGNOFF PASS with 29
-checks passed on run route-06 after its ECO (commit COMMIT), with setup and hold met in `func`,
+checks passed on run route-06 after its ECO (commit 7f7f714), with setup and hold met in `func`,
 `shift` and `capture` at the slow, typical and fast corners, DRC and LVS clean and static IR
 within its limit. The project's own checks (shift simulation, four-state reset check, clock
 report) pass on the same database, and `signoff/pending` is empty.
@@ -45,7 +45,7 @@ report, a review or a failing test.
 | Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passes with Metal5 as top signal layer | route-06 ECO |
 
 Figures come from the runs named in `runs/README.rst`. Route-06 was built from commit 63c73c6
-(RTL of e9d6bf4) and its ECO from commit 1afcb4b; its sign-off figures are in
+(RTL of e9d6bf4) and its ECO from commit 7f7f714; its sign-off figures are in
 `runs/signoff.csv`. Figures at the typical corner and the power figures rest on the SRAMs'
 typical views and are estimates.
 
