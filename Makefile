@@ -33,10 +33,15 @@ check-floorplan: place
 	openroad -python -exit flow/check_floorplan.py --odb $(FLOW_RESULTS)/3_place.odb --config flow/config.mk
 
 # SIGN-OFF
+# Every check on the functional workload, then the shift workload's power and IR (random scan
+# data with the four groups' staggered clocks), then the project's own checks and the hand-off
+# views. It fails if any of them fails, and runs them all.
 signoff: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) --no-print-directory shift-sim xcheck clock-report || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D workload=shift -D power_mode=shift --only power,ir -j $(JOBS) \
+	  --out $(BUILD)/signoff/shift || status=1; \
+	$(MAKE) --no-print-directory shift-sim xcheck clock-report views || status=1; \
 	exit $$status
 
 clock-report: $(FINAL_RESULTS)/6_final.odb

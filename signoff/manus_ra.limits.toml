@@ -57,10 +57,21 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[goal]]
-figure = "bench_verdict_latency_cycles"
+figure = "bench_max_verdict_latency_cycles"
 max = 270
 
 [[goal]]
 figure = "ingress_stalls_beyond_notices"
 value = "bench_ingress_stall_cycles - bench_notice_slices"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+min = 3.0e6
+max = 3.1e6
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 3.9
+max = 4.1
