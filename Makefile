@@ -44,11 +44,12 @@ signoff: eco
 	$(MAKE) --no-print-directory shift-sim xcheck clock-report views || status=1; \
 	exit $$status
 
+# Each corner reads the ECO stage's last extraction, with the corner's wire capacitance.
 clock-report: $(FINAL_RESULTS)/6_final.odb
 	status=0; \
 	for corner in slow fast; do \
 	  for mode in func shift; do \
-	    MANUS_PROJECT=$(CURDIR) MANUS_DB=$< MANUS_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	    MANUS_PROJECT=$(CURDIR) MANUS_DB=$< MANUS_SPEF=$(FINAL_RESULTS)/eco_after_$${corner}.spef \
 	    MANUS_CORNER=$$corner MANUS_MODE=$$mode openroad -exit -no_init flow/clock_report.tcl \
 	      > $(BUILD)/clock_report_$${mode}_$${corner}.log 2>&1 || status=1; \
 	    grep -E '^(ok|FAIL|clock report|parasitics)' $(BUILD)/clock_report_$${mode}_$${corner}.log; \

@@ -1,6 +1,7 @@
 # Clock skew per domain and shift group, insertion delay and hold-buffer share of a routed
 # database, at one corner: openroad -exit flow/clock_report.tcl with MANUS_DB, MANUS_SPEF
-# (optional), MANUS_CORNER (slow or fast) and MANUS_MODE (func or shift) in the environment.
+# (that corner's parasitics; without it they are estimated from placement), MANUS_CORNER (slow
+# or fast) and MANUS_MODE (func or shift) in the environment.
 
 set skew_limit 0.6
 set hold_share_limit 8.0
@@ -24,7 +25,11 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(MANUS_PROJECT)/constraints/manus_ra_$mode.sdc
 set_propagated_clock [all_clocks]
-if {[info exists ::env(MANUS_SPEF)] && [file exists $::env(MANUS_SPEF)]} {
+if {[info exists ::env(MANUS_SPEF)]} {
+  if {![file exists $::env(MANUS_SPEF)]} {
+    puts "FAIL  parasitics file $::env(MANUS_SPEF) is missing"
+    exit 1
+  }
   read_spef $::env(MANUS_SPEF)
   puts "parasitics: $::env(MANUS_SPEF)"
 } else {
