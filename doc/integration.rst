@@ -28,41 +28,75 @@ Clocks
 
 The two functional clocks have no phase or frequency relation, and every crossing between them
 is inside the block. Each clock drives a mux and then its own tree, so the three clock ports can
-be timed apart. Record and result ports are registered at the pins against ``clk_core``, APB
-ports against ``pclk``. The one exception is ``rec_ready``, which also depends combinationally
-on ``rec_data[53]`` within the same cycle, so the capture memory reader must not drive
-``rec_valid`` or ``rec_data`` from ``rec_ready`` in the same cycle.
+be timed apart. The SDC drives every input, clocks included, from an ``sg13g2_buf_4``.
 
-Port budgets, which the chip must meet outside the block:
+Port budgets
+------------
+
+Record and result ports are registered at the pins against ``clk_core``, APB ports against
+``pclk``. Each budget is the part of the cycle that the chip may use outside the block, taken
+from the block's clock pin, and the block meets the rest. The SDC holds each budget against the
+mean clock arrival at the block's registers, so the chip times the block's ports as if the
+block's clock tree had that latency (the Liberty models carry it).
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 20 45
+   :widths: 30 14 18 38
 
    * - Ports
      - Budget
-     - Against
-   * - ``rec_*``
+     - Clock
+     - Modes
+   * - ``rec_valid``, ``rec_data``, ``rec_ready``
      - 3.3 ns
-     - ``clk_core``, in and out
-   * - ``res_*``
+     - ``clk_core``
+     - func
+   * - ``res_valid``, ``res_data``, ``res_ready``
      - 3.8 ns
-     - ``clk_core``, in and out
+     - ``clk_core``
+     - func
    * - ``apb_*``
      - 10 ns
-     - ``pclk``, in and out
+     - ``pclk``
+     - func
    * - ``scan_in``, ``scan_out``
      - 4.0 ns
      - ``test_clk``
+     - every mode
+   * - every functional port
+     - 4.0 ns
+     - ``test_clk``
+     - shift and capture
+
+The minimum input and output delays are zero, so hold inside the block is met with no delay
+outside it.
+
+Record ready path
+~~~~~~~~~~~~~~~~~
+
+``rec_ready`` is the one output that is not driven from a register alone. It is the AND of a
+registered flag with ``rec_data[53]`` (the block-end bit), so that a record which closes a block
+is refused in the same cycle when the block queue has no room. The path from ``rec_data[53]``
+through the block to ``rec_ready`` takes at most 8.333 - 0.25 - 3.3 - 3.3 = 1.48 ns at the slow
+corner with 5% derate, and the chip must meet both 3.3 ns budgets around it:
+
+* the chip's path from its ``clk_core`` register through ``rec_data[53]`` to the block's pin, and
+* the chip's path from the block's ``rec_ready`` pin to the register that takes it.
+
+The capture memory reader must never derive ``rec_valid`` or ``rec_data`` from ``rec_ready``
+within the same cycle, because that would close a combinational loop through the block. Once
+``rec_valid`` is high it stays high with ``rec_data`` unchanged until the transfer, as the
+Manus-RA interface note gives. The Liberty models carry the path as a combinational arc from
+``rec_data[53]`` to ``rec_ready``.
 
 Resets
 ------
 
 ``rst_core_n`` and ``presetn`` are active low. Each asserts asynchronously and is released
 inside the block by a two-flop synchronizer of its own clock, so the chip may release them at
-any time and in any order. Each must stay low for at least the minimum length given in the
-Manus-RA specification (section Minimum reset length). The clocks need not run during reset,
-but the release takes two edges of the domain's clock.
+any time and in any order. Each must stay low for at least 80 ns with both clocks running (four
+``pclk`` periods; Manus-RA specification, section Minimum reset length), so that the other
+domain sees it before it ends. The release takes two edges of the domain's own clock.
 
 After a core reset the block clears its memories and fetches its configuration before it takes
 records, which the host sees as ``STATUS.READY``. An APB reset alone does not disturb a running
@@ -103,8 +137,26 @@ first ``test_clk`` cycle after ``rst_core_n`` rises in test mode as cycle 0, gro
 clocked by the rising edge that ends cycle ``4n + g``. The tester drives ``scan_in[c]`` for that
 edge and reads ``scan_out[c]`` after it, and may hold each chain's bit for the whole frame.
 
-The SRAMs are disabled while ``scan_en`` is high. In capture every group is clocked on every
-``test_clk`` edge.
+The counter counts every ``test_clk`` edge, in capture too, so the count of cycles since the
+reset gives the group of every later shift edge. In capture every group is clocked on every
+``test_clk`` edge, and the SRAMs are disabled while ``scan_en`` is high.
+
+A test session runs as follows:
+
+1. Stop ``clk_core`` and ``pclk`` low, and raise ``test_mode`` and ``scan_en`` with ``test_clk``
+   low.
+2. Pulse ``rst_core_n`` (and ``presetn``) low and high. In test mode the resets act straight
+   from the pins, clear every flop and the phase counter, and must stay high from then on.
+3. Shift: four ``test_clk`` cycles a bit, with each chain's bit set up for its group's edge.
+4. Capture: lower ``scan_en``, give the capture edges, and raise ``scan_en`` again.
+
+``test_mode`` and ``scan_en`` are held constant in each mode's timing, and ``scan_en`` also
+enables the group gates, so their own changes are not timed. They must change only while
+``test_clk`` is low, and at least one ``test_clk`` period before its next rising edge.
+
+The chain description that comes with the views lists, for each chain, its ports, group,
+length, flops in shift order and lockup latches. There is one lockup latch
+(``scan_lockup_7_0``), where chain 7 passes from the core tree to the APB tree of group 1.
 
 The RTL has the scan ports with ``scan_out`` tied low. The chains are stitched after placement,
 so only the scan-inserted netlist and the layout carry them.
@@ -125,22 +177,57 @@ Pins
    * - west
      - ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 
-Signals are routed on Metal1 to Metal5 and the signal pins are on the routing layers. The block
-is a 4:1 rectangle of about 3.1 to 3.3 mm by 0.78 to 0.82 mm, fixed at RTL freeze.
+The block is 3,480 x 870 um (3.03 mm2, 4:1), with the core 10.08 um in from the west and east
+edges and 11.34 um from the north and south edges. Signals are routed on Metal1 to Metal5. The
+north and south pins are on Metal2 and the west pins on Metal3, each 0.2 x 1.0 um at the die
+edge. The chip's routing over the block must keep to TopMetal2.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its grid uses Metal5 and TopMetal1, and its
-supply pins are the vertical TopMetal1 straps. TopMetal2 is left to the chip, which must feed
-each rail at five taps on those straps, at 1/10, 3/10, 5/10, 7/10 and 9/10 of the block's
-length and at mid-height. The block's IR analysis takes these taps as ideal sources.
+The block has one supply pair, ``VDD`` and ``VSS``. Metal1 rails follow the rows, Metal5
+carries horizontal straps (1.8 um wide, in pairs every 50.4 um over the core and every 15 um
+over the SRAMs), and TopMetal1 carries vertical straps over the full height, which are the
+block's supply pins. The TopMetal1 straps are 2.2 um wide, 2.2 um apart, in ``VSS`` and ``VDD``
+pairs every 87 um, and one pair is centred on each of the five taps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - Tap
+     - ``VSS`` strap centre
+     - ``VDD`` strap centre
+     - Height
+   * - 1/10
+     - x = 345.8 um
+     - x = 350.2 um
+     - y = 435 um
+   * - 3/10
+     - x = 1,041.8 um
+     - x = 1,046.2 um
+     - y = 435 um
+   * - 5/10
+     - x = 1,737.8 um
+     - x = 1,742.2 um
+     - y = 435 um
+   * - 7/10
+     - x = 2,433.8 um
+     - x = 2,438.2 um
+     - y = 435 um
+   * - 9/10
+     - x = 3,129.8 um
+     - x = 3,134.2 um
+     - y = 435 um
+
+TopMetal2 is left to the chip, which must feed each rail at these five taps, with its own
+straps crossing the TopMetal1 pairs there. The block's IR analysis takes the taps as ideal
+sources, so the chip's drop from its supply to the taps comes on top and must stay within the
+chip's own share.
 
 The requirement of 2% static drop at 1.25 times each peak applies to the block from the taps
-down, which is 1.6% at the peak's own power. The chip's drop from its supply to the taps adds to
-this and must come from the chip's own share. The functional peak is estimated at 75 mW at the
-typical corner, about 12.5 mA a tap and rail, and 1.25 times that for the chip's grid. Shift has
-its own peak, which the block's IR run reports.
+down, which is 1.6% at the peak's own power. The block's peaks and drops are given in the IR and
+shift-hold note.
 
 Hand-off views
 --------------

@@ -13,7 +13,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HO
 RTL_FILES = $(wildcard rtl/*.sv)
 FLOOR_FILES = flow/config.mk flow/floorplan.py flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl
 
-.PHONY: synth floorplan place cts route final eco flow-images final-image
+.PHONY: synth floorplan place cts route final eco flow-images final-image floorplan-image
 
 # SYNTHESIS
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -96,6 +96,13 @@ final-image: $(FINAL_RESULTS)/6_final.odb
 	  IMAGE_LYP=$(IHP_PLATFORM)/sg13g2.lyp \
 	  IMAGE_LEFS="$(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(wildcard $(SRAM_LEF_DIR)/RM_IHPSG13_*P_*_c2_bm_bist.lef)" \
 	  QT_QPA_PLATFORM=offscreen klayout -zz -r flow/place_image.py
+
+# The floorplan picture draws its labels with Qt fonts, which klayout -zz does not load.
+floorplan-image: $(FINAL_RESULTS)/6_final.odb
+	mkdir -p $(FLOW_BUILD)
+	IMAGE_DEF=$(FINAL_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_BUILD)/floorplan.png IMAGE_WIDTH=1600 \
+	  IMAGE_LEFS="$(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(wildcard $(SRAM_LEF_DIR)/RM_IHPSG13_*P_*_c2_bm_bist.lef)" \
+	  QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/floorplan_image.py
 
 # SCAN
 # Scan flops are swapped in by the floorplan's hook, the chains stitched by

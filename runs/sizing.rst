@@ -4,9 +4,11 @@ Sizing SPARES from the first synthesis
 ``SPARES`` sets the depth of every group's spare pool, so it moves the cell count more than
 any other parameter. We synthesized the RTL of the commit that deepened the spare queue with
 the flow's own script (slang front end, ABC area script, slow-corner Liberty) at three values,
-passing the parameter through ``VERILOG_TOP_PARAMS`` in scratch builds. Cells are counted as
-``signoff help closing`` advises for this kit, without the buffers and delay cells that ABC
-inserts and the floorplan stage removes. Macros are not counted.
+passing the parameter through ``VERILOG_TOP_PARAMS`` in scratch builds. Cells are counted
+without the buffers and delay cells that ABC inserts, because the floorplan stage removes them
+(``REMOVE_ABC_BUFFERS``) and placement buffers the nets again for their real loads and lengths.
+Those buffers follow the layout rather than the RTL, so the count without them is the one to
+hold against an estimate made from the architecture. Macros are not counted.
 
 .. list-table::
    :header-rows: 1
