@@ -1,4 +1,3 @@
-"""Worst static drop of each rail from a sign-off run's IR folder, with its place against the taps."""
 import argparse
 import csv
 import pathlib
