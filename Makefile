@@ -8,7 +8,7 @@ JOBS ?= 8
 SIGNOFF_CONFIG := signoff/manus_ra.toml
 PYTHON ?= python3
 
-.PHONY: all test ci lock bench-signoff early check-floorplan signoff clock-report views clean
+.PHONY: all test ci lock bench-signoff early check-floorplan signoff clock-report hold-report views clean
 
 all: place
 
@@ -57,17 +57,36 @@ clock-report: $(FINAL_RESULTS)/6_final.odb
 	done; \
 	exit $$status
 
+# Hold by path class and the worst endpoints, one session per mode and corner.
+hold-report: $(FINAL_RESULTS)/6_final.odb
+	mkdir -p $(BUILD)
+	status=0; \
+	for run in shift:slow shift:fast func:fast func:slow capture:fast capture:slow; do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  MANUS_PROJECT=$(CURDIR) MANUS_DB=$< MANUS_SPEF=$(FINAL_RESULTS)/eco_after_$${corner}.spef \
+	  MANUS_CORNER=$$corner MANUS_MODE=$$mode openroad -exit -no_init flow/hold_report.tcl \
+	    > $(BUILD)/hold_report_$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep -E '^(ok|FAIL|class|rank|worst|hold report|parasitics)' $(BUILD)/hold_report_$${mode}_$${corner}.log; \
+	done; \
+	exit $$status
+
 # HAND-OFF VIEWS
 views: $(FINAL_RESULTS)/6_final.odb
-	mkdir -p $(BUILD)/views
+	mkdir -p $(BUILD)/views/logs
 	cp $(FINAL_RESULTS)/6_final.gds $(BUILD)/views/manus_ra.gds
 	cp $(FINAL_RESULTS)/6_final.v $(BUILD)/views/manus_ra.v
-	cp $(FINAL_RESULTS)/6_final.spef $(BUILD)/views/manus_ra.spef
 	cp constraints/manus_ra_func.sdc constraints/manus_ra_shift.sdc constraints/manus_ra_capture.sdc $(BUILD)/views/
+	$(PYTHON) flow/scan_chains.py $(BUILD)/views/manus_ra.v --out $(BUILD)/views/manus_ra.chains
+	MANUS_DB=$< MANUS_VIEWS=$(BUILD)/views openroad -exit -no_init flow/write_spef.tcl > $(BUILD)/views/logs/spef.log 2>&1
+	status=0; pids=""; \
 	for corner in slow typ fast; do \
-	  MANUS_PROJECT=$(CURDIR) MANUS_DB=$< MANUS_SPEF=$(FINAL_RESULTS)/6_final.spef MANUS_VIEWS=$(BUILD)/views \
-	  MANUS_CORNER=$$corner openroad -exit -no_init flow/write_views.tcl > $(BUILD)/views/$$corner.log 2>&1 || exit 1; \
-	done
+	  MANUS_PROJECT=$(CURDIR) MANUS_DB=$< MANUS_VIEWS=$(BUILD)/views MANUS_CORNER=$$corner \
+	    openroad -exit -no_init flow/write_views.tcl > $(BUILD)/views/logs/$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^LEF:' $(BUILD)/views/logs/typ.log; \
+	exit $$status
+	$(PYTHON) tests/views/readback.py --views $(BUILD)/views --db $<
 
 clean:
 	rm -rf $(BUILD)/*
