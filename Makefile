@@ -86,6 +86,16 @@ views: $(FINAL_RESULTS)/6_final.odb
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h '^LEF:' $(BUILD)/views/logs/typ.log; \
 	exit $$status
+	status=0; \
+	for mode in func shift capture; do \
+	  pids=""; \
+	  for corner in slow typ fast; do \
+	    MANUS_PROJECT=$(CURDIR) MANUS_DB=$< MANUS_VIEWS=$(BUILD)/views MANUS_CORNER=$$corner MANUS_MODE=$$mode \
+	      openroad -exit -no_init flow/write_sdc.tcl > $(BUILD)/views/logs/sdc_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	exit $$status
 	$(PYTHON) tests/views/readback.py --views $(BUILD)/views --db $<
 
 clean:
