@@ -41,7 +41,7 @@ signoff: eco
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/full || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D workload=shift -D power_mode=shift --only power,ir -j $(JOBS) \
 	  --out $(BUILD)/signoff/shift || status=1; \
-	$(MAKE) --no-print-directory shift-sim xcheck clock-report views || status=1; \
+	$(MAKE) --no-print-directory shift-sim xcheck clock-report hold-report views || status=1; \
 	exit $$status
 
 # Each corner reads the ECO stage's last extraction, with the corner's wire capacitance.

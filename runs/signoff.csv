@@ -20,6 +20,7 @@ manus_ra,bench_workload_start_ns,4664
 manus_ra,cell_area_um2,736429
 manus_ra,core_area_um2,2.92952e+06
 manus_ra,die_area_um2,3.0276e+06
+manus_ra,die_aspect_ratio,4
 manus_ra,excepted_endpoints,23309
 manus_ra,exceptions,22
 manus_ra,hold_slack_ns,0.040933
