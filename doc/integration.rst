@@ -78,7 +78,8 @@ Record ready path
 registered flag with ``rec_data[53]`` (the block-end bit), so that a record which closes a block
 is refused in the same cycle when the block queue has no room. The path from ``rec_data[53]``
 through the block to ``rec_ready`` takes at most 8.333 - 0.25 - 3.3 - 3.3 = 1.48 ns at the slow
-corner with 5% derate, and the chip must meet both 3.3 ns budgets around it:
+corner with 5% derate. It takes 1.05 ns there, with 0.43 ns of setup slack (run clean-01), and
+the chip must meet both 3.3 ns budgets around it:
 
 * the chip's path from its ``clk_core`` register through ``rec_data[53]`` to the block's pin, and
 * the chip's path from the block's ``rec_ready`` pin to the register that takes it.
@@ -232,28 +233,42 @@ shift-hold note.
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block:
+``make views`` (also run by ``make signoff``) writes the views of the routed block into
+``build/views/``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 28 72
 
    * - View
      - Content
-   * - GDS
+   * - ``manus_ra.gds``
      - layout with the SRAMs merged in
-   * - LEF
-     - abstract with pins, supply straps and obstructions
-   * - Liberty
-     - timing models at the slow, typical and fast corners, one session a corner
-   * - netlist
+   * - ``manus_ra.lef``
+     - abstract with the signal pins on their layers, the ``VDD`` and ``VSS`` straps on Metal5
+       and TopMetal1 as supply pins, and obstructions for the rest
+   * - ``manus_ra.v``
      - the final scan-inserted netlist
-   * - SPEF
-     - parasitics at each corner
-   * - SDC
-     - one file per mode: func, shift and capture
+   * - ``manus_ra.chains``
+     - the 16 chains: ports, shift group, length, flops in shift order and lockup latches
+   * - ``manus_ra_slow.spef``, ``_typ``, ``_fast``
+     - parasitics extracted from the final layout, with 1.12, 1.00 and 0.88 times the nominal
+       wire capacitance, as sign-off reads them
+   * - ``manus_ra_slow.lib``, ``_typ``, ``_fast``
+     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each written in a session
+       of its own from that corner's SPEF and the ``func`` SDC
+   * - ``manus_ra_func.sdc``, ``_shift``, ``_capture``
+     - the mode SDCs as signed off, with their comments
+   * - ``manus_ra_<mode>_<corner>.sdc``
+     - the same with the port delays' reference registers resolved, for flows without the
+       sign-off tool's helper
 
-The SRAM timing views are the kit's Liberty files for each macro at slow (1.08 V, 125 C),
-typical (1.20 V, 25 C) and fast (1.32 V, -55 C). The block's own Liberty is written from the
-routed design with those views, so figures from it rest on characterized SRAM models and not on
-an abstract.
+The timing models are written without the SDC's driving cell on the inputs, so the chip's own
+drivers set the input slews, and without the SDC's 5% OCV derate, which the chip applies to the
+block's arcs as to its own cells. The kit's fast SRAM views are characterized at -55 C and
+stand in for -40 C in the fast model. ``make views`` reads every view back in a fresh session
+and compares each model's port setup, hold, clock-to-output and the ``rec_data[53]`` to
+``rec_ready`` arc with the flat netlist's STA at the same corner (``build/views/readback.rpt``).
+
+Every timing figure of the block rests on the kit's characterized SRAM views at each corner,
+not on an abstract. The power figures use the SRAMs' typical views, which carry no leakage.

@@ -517,11 +517,16 @@ core area on the final design.
    * - cells (estimate)
      -
      - 0.45 to 0.59 mm2
-   * - core at 52%
+   * - core at 52%, planned
      - 3,110 x 780 to 3,290 x 820 um
      - 2.43 to 2.70 mm2
+   * - die, final
+     - 3,480 x 870 um
+     - 3.03 mm2
 
-The core size is set from the measured cell area at RTL freeze.
+The die was set from the cell area measured at RTL freeze, with the repair and clock buffers
+of the routed design: 3,480 x 870 um (4.0:1), whose core of 3,459.84 x 847.32 um holds the cells
+and macros at 52.8%.
 
 ::
 

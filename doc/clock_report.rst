@@ -1,0 +1,104 @@
+Manus-RA clock report
+=====================
+
+The specification holds skew to 0.6 ns within ``clk_core`` in the ``func`` mode and within each
+shift group in the ``shift`` mode, at the slow and the fast corner. The sign-off tool does not
+measure skew by domain or shift group, so ``make clock-report`` (``flow/clock_report.tcl``)
+measures it on the final database. It also gives the insertion delay and the share of cell
+area taken by hold buffers, whose limit is 8%.
+
+Method
+------
+
+* One OpenROAD session for each corner and mode, with only that corner's Liberty loaded: the
+  standard cells at slow (1.08 V, 125 C) or fast (1.32 V, -40 C), and the SRAMs at slow
+  (1.08 V, 125 C) or fast (1.32 V, -55 C).
+* The mode's own SDC (``func`` or ``shift``), with propagated clocks and its case analysis.
+* Parasitics extracted from the final layout by the ECO stage's last extraction, with the wire
+  capacitance scaled to 1.12 times nominal at the slow corner and 0.88 times at the fast one,
+  as sign-off reads them.
+* The arrival at each sink is the latest rising-edge arrival at its clock pin. The SDC's 5%
+  late derate on cells and wires is in it, so the spread is about 5% wider than without
+  derates. Clock uncertainty and reconvergence pessimism are left out.
+* ``func``: every register and SRAM clock pin on ``clk_core`` (5,658 flops, the lockup latch and
+  the 21 SRAM clock pins), and apart from it every register on ``pclk``.
+* ``shift``: every register on ``test_clk``, grouped by the shift-group gate that its clock net
+  is traced back to. The APB registers shift in group 1's phase from a gate of their own, so
+  they count with group 1. The two flops of the phase counter run on ungated ``test_clk`` and
+  are listed apart.
+* Skew is the latest arrival less the earliest within the set. Hold buffers are the cells that
+  hold repair names ``hold*``, against the area of every standard cell except fill.
+
+The report fails on a set with no registers, on a missing parasitics file, and on any figure
+over its limit.
+
+Results
+-------
+
+Run clean-02 (commit b889090), ``make clock-report``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Set
+     - Sinks
+     - Skew, slow (ns)
+     - Skew, fast (ns)
+     - Insertion, slow (ns)
+     - Insertion, fast (ns)
+   * - ``clk_core``, ``func``
+     - 5,680
+     - 0.549
+     - 0.265
+     - 2.610 to 3.160
+     - 1.104 to 1.368
+   * - ``pclk``, ``func``
+     - 207
+     - 0.125
+     - 0.057
+     - 2.715 to 2.841
+     - 1.096 to 1.153
+   * - shift group 0
+     - 1,468
+     - 0.179
+     - 0.095
+     - 3.078 to 3.258
+     - 1.327 to 1.423
+   * - shift group 1, APB registers included
+     - 1,475
+     - 0.447
+     - 0.273
+     - 3.178 to 3.625
+     - 1.313 to 1.586
+   * - shift group 2
+     - 1,475
+     - 0.160
+     - 0.084
+     - 3.076 to 3.236
+     - 1.321 to 1.405
+   * - shift group 3
+     - 1,469
+     - 0.062
+     - 0.047
+     - 3.126 to 3.188
+     - 1.339 to 1.386
+
+Hold buffers are 777 cells, 12,688 um2 of 736,429 um2, or 1.72%.
+
+The latest sinks of ``clk_core`` are registers on the leaves of group 1, and in shift group 1
+also takes the APB registers from their own tree, so it has the widest spread. The SRAM clock pins lie
+inside the register spread, because the ECO delays each one that is more than 0.5 ns ahead of
+the latest register.
+
+The sign-off tool's ``clock_skew_ns`` is the widest spread of sink arrivals over every mode,
+corner and clock that it times. It reads 0.678 ns in run clean-02. That figure comes
+from ``shift`` and ``capture`` at the slow corner, on ``test_clk`` across all 5,868 sinks at
+once: the four groups, the APB registers and the two flops of the phase counter, from
+``u_block.block_threshold[0]`` at 2.929 ns to ``u_shift_phase.phase[1]`` at 3.607 ns. The
+specification does not hold those sets together. In capture every group is clocked on the same
+edge, and the spread between groups is timed as setup and hold on the paths between them. The
+tool's own sinks within ``clk_core`` in ``func`` spread 0.560 ns at the slow corner and 0.268 ns
+at the fast one, against the clock report's 0.549 and 0.265 ns. The tool leaves the SRAM clock
+pins out of that set and takes each arrival midway between its early and late value, where the
+clock report takes the late value with its 5% derate.
