@@ -61,7 +61,7 @@ block's clock tree had that latency (the Liberty models carry it).
      - func
    * - ``scan_in``, ``scan_out``
      - 4.0 ns
-     - ``test_clk``
+     - ``test_clk``, ``clk_core`` in func
      - every mode
    * - every functional port
      - 4.0 ns
@@ -74,9 +74,10 @@ outside it.
 Record ready path
 ~~~~~~~~~~~~~~~~~
 
-``rec_ready`` is the one output that is not driven from a register alone. It is the AND of a
-registered flag with ``rec_data[53]`` (the block-end bit), so that a record which closes a block
-is refused in the same cycle when the block queue has no room. The path from ``rec_data[53]``
+``rec_ready`` is the one output that is not driven from a register alone. It is formed from two
+registered flags and ``rec_data[53]`` (the ``last`` bit), so that a record which closes a block
+is refused in the same cycle unless its block can start the scan on time (Manus-RA
+specification, section Ingress and the last gate). The path from ``rec_data[53]``
 through the block to ``rec_ready`` takes at most 8.333 - 0.25 - 3.3 - 3.3 = 1.48 ns at the slow
 corner with 5% derate. It takes 1.05 ns there, with 0.43 ns of setup slack (run clean-01), and
 the chip must meet both 3.3 ns budgets around it:

@@ -128,3 +128,23 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - 0
      - 736,429
      - ``route_06.rst``
+   * - clean-01
+     - fc0d6aa
+     - ``make signoff`` from a clean checkout; SIGNOFF FAIL on ``record`` only
+     - +0.159 (sign-off)
+     - 0
+     - +0.041 (fast)
+     - 0
+     - 0
+     - 736,429
+     - ``clean.rst``
+   * - clean-02
+     - b889090
+     - ``make signoff`` from a clean checkout; SIGNOFF PASS on both workloads, release 1.0
+     - +0.159 (sign-off)
+     - 0
+     - +0.041 (fast)
+     - 0
+     - 0
+     - 736,429
+     - ``clean.rst``
