@@ -79,7 +79,7 @@ registered flags and ``rec_data[53]`` (the ``last`` bit), so that a record which
 is refused in the same cycle unless its block can start the scan on time (Manus-RA
 specification, section Ingress and the last gate). The path from ``rec_data[53]``
 through the block to ``rec_ready`` takes at most 8.333 - 0.25 - 3.3 - 3.3 = 1.48 ns at the slow
-corner with 5% derate. It takes 1.05 ns there, with 0.43 ns of setup slack (run clean-01), and
+corner with 5% derate. It takes 1.05 ns there, with 0.43 ns of setup slack (run clean-02), and
 the chip must meet both 3.3 ns budgets around it:
 
 * the chip's path from its ``clk_core`` register through ``rec_data[53]`` to the block's pin, and

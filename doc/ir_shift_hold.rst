@@ -2,8 +2,8 @@ Manus-RA static IR and shift hold
 =================================
 
 This note gives the static IR drop of Manus-RA in its two workloads and its hold timing in scan
-shift, as the requirements ask. Every figure comes from run clean-01, the ``make signoff`` of
-commit fc0d6aa from a clean checkout (``runs/clean_01.rst``), unless it names another run.
+shift, as the requirements ask. Every figure comes from run clean-02, the ``make signoff`` of
+commit b889090 from a clean checkout (``runs/clean.rst``).
 
 Static IR
 ---------
@@ -248,7 +248,8 @@ What was run
 ------------
 
 * ``signoff run`` on the functional workload (every check) and on the shift workload (power and
-  IR), run clean-01.
-* ``make hold-report``, ``make shift-sim`` and ``make clock-report`` on the same database.
+  IR), run clean-02.
+* ``make shift-sim``, ``make clock-report`` and ``make hold-report`` on the same database, all
+  within that ``make signoff``.
 * Not run: a timing simulation of shift with back-annotated delays, and an analysis of shift at
   the chip level with the chip's clock tree ahead of ``test_clk``.

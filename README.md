@@ -126,7 +126,8 @@ on both workloads and the project's own checks (about 70 minutes on 8 threads).
 ## Open items
 
 - The kit's extra DRC rules are left out (`[decks] extra_rules = false`), as the sign-off tool
-  does for a release of over 10,000 cells.
+  does for a release of over 10,000 cells, and its density rules are not enabled
+  (`[decks] density`), so neither has been run.
 - Four mutants of the full draw survive and are believed unobservable: an SRAM read enable held
   on, two registers without reset that are reloaded within every reset, and an R0 hold term
   that the pin gate makes redundant. One control mutant survives for the same kind of reason
