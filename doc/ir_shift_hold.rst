@@ -25,7 +25,7 @@ chip's TopMetal2 straps land.
      - Window
      - Power
    * - functional
-     - ``test=workload``: a full record stream of 32 blocks of 256 to 339 records, one record
+     - ``test=workload``: a full record stream of 32 blocks of 256 to 339 records, offered one
        a cycle, with every block-end scan, notice and result word, ``clk_core`` at 120 MHz
      - 4,664 to 104,492 ns (11,980 ``clk_core`` cycles)
      - 73.7 mW
@@ -35,8 +35,12 @@ chip's TopMetal2 straps land.
      - 4,670 to 44,670 ns (1,000 shift frames)
      - 24.6 mW
 
-The window's mean power is the workload's peak here, because both workloads run at their full
-rate over the whole window. Of the functional power, 32.8 mW is in the clock network and
+The sign-off tool takes the mean power over the window. The shift window is shifting
+throughout. The functional window also holds the configuration, the die-start clear and the
+final drain around the 9,434 cycles from the first record to the last verdict, so the record
+stream's own power is higher than the mean. If all the window's energy fell within those
+cycles, the drop would grow by at most 11,980 / 9,434 = 1.27 times, to 1.36%, which is still
+within 1.6%. Of the functional power, 32.8 mW is in the clock network and
 9.5 mW in the SRAMs. Of the shift power, 7.7 mW is in the clock network.
 
 .. list-table::

@@ -44,7 +44,7 @@ Every figure comes from run clean-02 (commit b889090) unless the row names anoth
 | Outline | 4:1, 52% utilization | 3,480 x 870 um (4.0, 3.03 mm2); 52.78% |
 | Pin edges | records north, results and APB south, scan west | as specified (`flow/check_floorplan.py` in CI; `runs/floorplan.png`) |
 | Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passes with Metal5 as top signal layer |
-| Static IR, functional peak | 2% at 1.25 times the peak (1.6% at its own power) | 1.07% (12.9 mV) at 73.7 mW, typical corner |
+| Static IR, functional peak | 2% at 1.25 times the peak (1.6% at its own power) | 1.07% (12.9 mV) at 73.7 mW, typical corner, the mean over the workload's window; at most 1.36% if the window's energy is taken over its record cycles alone (`doc/ir_shift_hold.rst`) |
 | Static IR, shift | the same | 0.40% (4.8 mV) at 24.6 mW, typical corner |
 | Throughput | one record per cycle, stalls only for notices | 61 stall cycles against 63 notice slices (bench `test=workload`) |
 | Verdict latency | at most 270 cycles after a block's last record | 268 cycles at worst over every bench run (notice-edge case of `test=latency`), 265 in `test=workload` |
