@@ -17,6 +17,11 @@ TAP_SLACK = 5.0
 CHAINS = 16
 CHAIN_SPREAD = 0.05
 GATE_SLACK = 0.15
+SPARE_SHARE = (1.0, 2.0)
+SPARE_REACH = 150.0
+SPARE_KINDS = {"sg13g2_inv_1", "sg13g2_buf_2", "sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_and2_1",
+               "sg13g2_or2_1", "sg13g2_xor2_1", "sg13g2_xnor2_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1",
+               "sg13g2_mux2_1", "sg13g2_sdfrbpq_1", "sg13g2_tielo"}
 
 NORTH = ["u_bitmap0_p01", "u_bitmap1_p01", "u_spare_rec", "u_spare_sol", "u_bitmap0_p23", "u_bitmap1_p23"]
 SOUTH = ["u_count_p0", "u_count_p1", "u_count_p2", "u_count_p3"]
@@ -257,8 +262,54 @@ def main():
                 break
     check(stray == 0, f"no signal wire above Metal5 ({stray} nets)")
 
+    # SPARE CELLS
+    spares = [inst for inst in kept if inst.getName().startswith("spare_")]
+    spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spares) / units ** 2
+    logic_area = cell_area - spare_area
+    share = 100 * spare_area / logic_area if logic_area else 0.0
+    check(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+          f"spare cells {len(spares)}, {spare_area:.0f} um2, {share:.2f}% of the other cells' area")
+    kinds = {inst.getMaster().getName() for inst in spares}
+    check(kinds == SPARE_KINDS, f"spare masters are the planned mix ({len(kinds)} of {len(SPARE_KINDS)} kinds)")
+    loose = []
+    for inst in spares:
+        flop = inst.getMaster().getName() == "sg13g2_sdfrbpq_1"
+        if inst.isDoNotTouch() == flop:
+            loose.append(f"{inst.getName()} dont_touch {inst.isDoNotTouch()}")
+        for iterm in inst.getITerms():
+            if iterm.isInputSignal():
+                source = driver(iterm.getNet()) if iterm.getNet() else None
+                if source is None or source.getMaster().getName() != "sg13g2_tielo":
+                    loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()} not tied")
+            elif iterm.isOutputSignal() and inst.getMaster().getName() != "sg13g2_tielo" and iterm.getNet():
+                loaded = [load for load in iterm.getNet().getITerms() if load.isInputSignal()]
+                if loaded or iterm.getNet().getBTerms():
+                    loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()} drives a load")
+    check(not loose, f"spare inputs tied, outputs open, dont_touch on gates only"
+          f"{' (' + loose[0] + ')' if loose else ''}")
+    islands = {}
+    for inst in spares:
+        box = inst.getBBox()
+        name = re.match(r"spare_(.+?)_[a-z0-9]+_\d+$", inst.getName())
+        islands.setdefault(name.group(1) if name else inst.getName(), []).append(
+            ((box.xMin() + box.xMax()) / 2 / units, (box.yMin() + box.yMax()) / 2 / units))
+    centres = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+               for points in islands.values()]
+    worst, worst_name = 0.0, ""
+    for inst in kept:
+        if inst.getName().startswith("spare_") or not re.match(r"sg13g2_(s?dfrbp|dll)", inst.getMaster().getName()):
+            continue
+        box = inst.getBBox()
+        x, y = (box.xMin() + box.xMax()) / 2 / units, (box.yMin() + box.yMax()) / 2 / units
+        nearest = min((((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres), default=float("inf"))
+        if nearest > worst:
+            worst, worst_name = nearest, inst.getName()
+    check(worst <= SPARE_REACH, f"{len(islands)} spare islands, every register within {worst:.0f} um of one"
+          f"{' (farthest ' + worst_name + ')' if worst_name else ''}")
+
     # SCAN CHAINS
-    scan_flops = [inst for inst in kept if inst.getMaster().getName().startswith("sg13g2_sdf")]
+    scan_flops = [inst for inst in kept if inst.getMaster().getName().startswith("sg13g2_sdf")
+                  and not inst.getName().startswith("spare_")]
     if not scan_flops:
         check(False, "scan flops inserted")
     else:
@@ -278,6 +329,7 @@ def main():
             latched = {position for position, _ in latches}
             check(set(changes) <= latched, f"chain {index} has a lockup latch at each of its {len(changes)} tree changes")
             check("first_stage" not in flops[-1].getName(), f"chain {index} does not end on a synchronizer first stage")
+            check(not any(inst.getName().startswith("spare_") for inst in flops), f"chain {index} holds no spare flop")
         if lengths:
             spread = (max(lengths) - min(lengths)) / max(lengths)
             check(spread <= CHAIN_SPREAD, f"chain lengths {min(lengths)} to {max(lengths)} within 5%")

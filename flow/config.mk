@@ -75,8 +75,9 @@ export HOLD_SLACK_MARGIN = 0.15
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MANUS_FLOW_DIR)/scan_stitch.tcl
 # The flow places again from scratch after the stitch, so the group gates are
-# put back at the centres of their quarters after that placement.
-export POST_GLOBAL_PLACE_TCL = $(MANUS_FLOW_DIR)/scan_gates.tcl
+# put back at the centres of their quarters after that placement, and the
+# spare islands go in on the grid over the placed logic.
+export POST_GLOBAL_PLACE_TCL = $(MANUS_FLOW_DIR)/post_global_place.tcl
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree, so leaves are clustered by 8 at

@@ -80,7 +80,8 @@ def main():
             masters[name] = master
             inputs[name][pin] = net
     drivers = {net: name for name, net in outputs.items() if net}
-    scan_flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
+    # Spare flops stay off the chains.
+    scan_flops = {name for name, master in masters.items() if SCAN_FLOP.match(master) and not name.startswith("spare_")}
 
     # CHAINS
     failures = []
@@ -108,6 +109,9 @@ def main():
             failures.append(f"chain {index}: APB flops outside shift group 1")
         group = min(core_groups) if core_groups else -1
         chains.append((index, group, order))
+    spares_on_chains = sorted(name for name in seen if name.startswith("spare_"))
+    if spares_on_chains:
+        failures.append(f"{len(spares_on_chains)} spare flops on chains, such as {spares_on_chains[0]}")
     missing = sorted(scan_flops - set(seen))
     if missing:
         failures.append(f"{len(missing)} scan flops on no chain, such as {missing[0]}")
