@@ -167,12 +167,6 @@ from = ["rst_core_n", "presetn"]
 modes = ["capture"]
 reason = "in test mode the reset synchronizers are bypassed and the tester holds both resets static through capture"
 
-# DECKS
-# The kit's extra rules run on one core and take most of an hour at this size, so they are
-# left to release runs, as the tool does for blocks of over 10,000 cells.
-[decks]
-extra_rules = false
-
 # POWER
 [power]
 workload = "test=$workload"
