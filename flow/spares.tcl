@@ -70,14 +70,14 @@ if {[llength $registers] == 0} {
 
 # FREE LOCATION
 # The nearest row position to a point at which a block of the given size clears every
-# obstacle, searched over the rows by distance.
+# obstacle, searched over the rows by distance. The flow sources this file inside a proc, so
+# the procs take their data as arguments.
 set rows {}
 foreach row [$block getRows] {
   lappend rows $row
 }
 
-proc free_location {x y width height} {
-  global rows obstacles core
+proc free_location {rows obstacles core x y width height} {
   set best {}
   set best_distance {}
   foreach row $rows {
@@ -159,8 +159,7 @@ foreach cell [lsort [dict keys $occupied]] {
 # Fixes are likeliest in the result path and its output register, the APB registers and
 # readback, and the allocator, so each gets an island of twice the mix at the median of its
 # registers. The allocator spans about 800 um and gets two, at its 25th and 75th percentiles.
-proc register_point {pattern share} {
-  global registers
+proc register_point {registers pattern share} {
   set xs {}
   set ys {}
   foreach register $registers {
@@ -185,7 +184,7 @@ foreach {name pattern share} {
   alloc_west u_alloc.* 0.25
   alloc_east u_alloc.* 0.75
 } {
-  lassign [register_point $pattern $share] x y
+  lassign [register_point $registers $pattern $share] x y
   lappend islands [list $name $x $y 2]
 }
 
@@ -243,7 +242,7 @@ foreach island $islands {
     set width [expr {$width + [[$db findMaster [lindex $cell 1]] getWidth]}]
   }
   set rows_needed [expr {($width + $island_width - 1) / $island_width}]
-  lassign [free_location $target_x $target_y $island_width [expr {$rows_needed * $row_height}]] \
+  lassign [free_location $rows $obstacles $core $target_x $target_y $island_width [expr {$rows_needed * $row_height}]] \
     origin_x origin_y origin_row
   set x $origin_x
   set y $origin_y
