@@ -231,6 +231,96 @@ The requirement of 2% static drop at 1.25 times each peak applies to the block f
 down, which is 1.6% at the peak's own power. The block's peaks and drops are given in the IR and
 shift-hold note.
 
+Spare cells
+-----------
+
+The block holds spare cells so that a functional fix after tape-out can be made in the metal
+layers alone. We expect such a fix to need a few dozen gates and a few registers close to the
+registers that it changes, so the spares stand in islands on a regular grid over the logic
+rather than in one pool.
+
+Each island holds the mix below, and a fix that changes one register can draw on its own
+island and its neighbours within about 250 um, which together give at least 56 gates and 4
+flops. NAND, NOR and inverters come twice, because any function can be built from them and
+they dominate the synthesized logic. The complex gates and the mux cover the usual enable,
+select and next-state terms, and ``buf_2`` can drive a longer net of a fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 14
+
+   * - Kind
+     - Cell
+     - Grid island
+     - Hot island
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - 4
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 1
+     - 2
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 4 each
+   * - ``and2``, ``or2``
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - 2 each
+   * - ``xor2``, ``xnor2``
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - 2 each
+   * - ``aoi21``, ``oai21``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 2 each
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 2
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``, the chains' flop
+     - 1
+     - 2
+   * - ``tie``
+     - ``sg13g2_tielo``, one for every 8 tied inputs
+     - 5
+     - 9
+
+The grid has a pitch of 240 um along the length and 170 um across it, 15 by 5 cells over the
+core. A cell that holds at least one register gets an island at its centre, or at the nearest
+free row position if the centre falls in a macro or its halo. 38 of the 75 cells hold
+registers. A register is at most 128 um from the centre of its cell, and the floorplan check
+holds every register within 150 um of an island's centre on the placed design. Five hot islands
+of twice the mix stand where fixes are likeliest: at the median of the result queue's registers
+(``result_queue``), at the result output register by the south pins (``result_out``), at the
+median of the APB registers (``apb``) and at the 25th and 75th percentiles of the allocator's
+registers along the length (``alloc_west``, ``alloc_east``), since the allocator spans about
+800 um.
+
+Every input of a spare is tied low through a tie cell of its island, at most 8 inputs to a tie
+(the library's fanout limit), and every output is open. The gates and ties are ``dont_touch``.
+The spare flops are left free, because a ``dont_touch`` flop stops the clock tree builder, and
+have no path that a repair step would change. Their pins are tied as follows:
+
+* ``CLK`` low, so that the spare is no sink of the tree and adds no load, skew or clock power. A
+  fix cuts the pin from its tie and connects it to a leaf net of the same shift group that has
+  fewer than 8 loads. The inventory names the nearest such leaf of each spare flop.
+* ``RESET_B`` low, so that the spare holds 0 and never switches. A fix connects it to the
+  synchronized reset of the nearest register, which the inventory also names.
+* ``SCE``, ``SCD`` and ``D`` low, so that the spare is off the 16 chains. A register added by a
+  fix stays off the chains unless the fix stitches it into one, which lengthens that chain by
+  one flop and keeps the lengths within 5%.
+
+Instances are named ``spare_<island>_<kind>_<n>`` and tie nets ``spare_<island>_low<n>``, where
+``<island>`` is ``x<column>_y<row>`` on the grid (column 0 at the west edge, row 0 at the south
+edge) or the name of a hot island. A frozen-layer check or a patch script can match
+``spare_*``. ``flow/spares.tcl`` places the islands after global placement, and the placer
+legalizes them with the logic around them.
+
 Hand-off views
 --------------
 
