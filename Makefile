@@ -86,6 +86,11 @@ views: $(FINAL_RESULTS)/6_final.odb
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h '^LEF:' $(BUILD)/views/logs/typ.log; \
 	exit $$status
+	for run in slow:1.08 typ:1.20 fast:1.32; do \
+	  corner=$${run%:*}; \
+	  $(PYTHON) flow/liberty_supply.py $(BUILD)/views/logs/manus_ra_$${corner}_sta.lib --supply $${run#*:} \
+	    --out $(BUILD)/views/manus_ra_$$corner.lib || exit 1; \
+	done
 	status=0; \
 	for mode in func shift capture; do \
 	  pids=""; \

@@ -357,9 +357,15 @@ Hand-off views
 The timing models are written without the SDC's driving cell on the inputs, so the chip's own
 drivers set the input slews, and without the SDC's 5% OCV derate, which the chip applies to the
 block's arcs as to its own cells. The kit's fast SRAM views are characterized at -55 C and
-stand in for -40 C in the fast model. ``make views`` reads every view back in a fresh session
-and compares each model's port setup, hold, clock-to-output and the ``rec_data[53]`` to
-``rec_ready`` arc with the flat netlist's STA at the same corner (``build/views/readback.rpt``).
+stand in for -40 C in the fast model. The models carry ``VDD`` and ``VSS`` as ``pg_pin``
+groups (primary power and ground) on a voltage map at the corner's supply and 0 V, and every
+signal pin and bus names them as its related power and ground pins. ``flow/liberty_supply.py``
+adds these to the model that OpenROAD writes.
+
+``make views`` reads every view back in a fresh session and compares each model's port setup,
+hold, clock-to-output and the ``rec_data[53]`` to ``rec_ready`` arc with the flat netlist's STA
+at the same corner. The read-back also fails on a model without its supply pins or a signal
+pin without its related pins (``build/views/readback.rpt``).
 
 Every timing figure of the block rests on the kit's characterized SRAM views at each corner,
 not on an abstract. The power figures use the SRAMs' typical views, which carry no leakage.

@@ -40,7 +40,8 @@ set_propagated_clock [all_clocks]
 read_spef $views/manus_ra_$corner.spef
 
 # TIMING MODEL
-write_timing_model -library_name manus_ra_$corner $views/manus_ra_$corner.lib
+# The model gets its supply pins from flow/liberty_supply.py, which writes the hand-off copy.
+write_timing_model -library_name manus_ra_$corner $views/logs/manus_ra_${corner}_sta.lib
 
 # ABSTRACT
 if {$corner eq "typ"} {

@@ -7,7 +7,13 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "flow"))
+from liberty_supply import LibertyError, only_cell, parse
+
 CORNERS = ["slow", "typ", "fast"]
+SUPPLY = {"slow": 1.08, "typ": 1.20, "fast": 1.32}
+PG_PINS = {"VDD": {"voltage_name": "VDD", "pg_type": "primary_power"},
+           "VSS": {"voltage_name": "VSS", "pg_type": "primary_ground"}}
 # A model figure may differ from the flat design's by 20 ps or 2%, whichever is larger.
 TOLERANCE = 0.020
 RELATIVE = 0.02
@@ -46,6 +52,46 @@ def run(tool, check, environment, log):
     passed = result.returncode == 0 and f"done {check}" in result.stdout
     summary = [line for line in result.stdout.splitlines() if line.startswith(("lef:", "liberty:", "FAIL"))]
     return passed, figures, summary
+
+
+def supply_check(path, corner):
+    try:
+        library = parse(open(path).read())
+        cell = only_cell(library)
+        voltages = {entry.args[0]: float(entry.args[1]) for entry in library.complexes("voltage_map")}
+    except (OSError, LibertyError, IndexError, ValueError) as error:
+        return [f"{path}: {error}"], f"supply: {os.path.basename(path)} does not parse"
+    faults = []
+    name = os.path.basename(path)
+    if set(voltages) != {"VDD", "VSS"} or abs(voltages["VDD"] - SUPPLY[corner]) > 1e-6 or voltages["VSS"] != 0:
+        faults.append(f"{name}: voltage map {voltages}, expected VDD {SUPPLY[corner]} V and VSS 0 V")
+    pg_pins = {pin.name: {child.keyword: child.value for child in pin.children if child.kind == "simple"}
+               for pin in cell.groups("pg_pin")}
+    if pg_pins != PG_PINS:
+        faults.append(f"{name}: pg_pin groups {pg_pins}, expected {PG_PINS}")
+
+    # Every signal pin and bus, and every pin of a bus, names both supply pins.
+    signals = []
+    for group in cell.groups():
+        if group.keyword in ("pin", "bus"):
+            signals.append(group)
+            signals += group.groups("pin")
+    unrelated = []
+    for signal in signals:
+        if signal.name in PG_PINS:
+            faults.append(f"{name}: {signal.name} is a signal pin")
+        related = {child.keyword: child.value for child in signal.children if child.kind == "simple"}
+        if related.get("related_power_pin") != "VDD" or related.get("related_ground_pin") != "VSS":
+            unrelated.append(signal.name)
+    if not signals:
+        faults.append(f"{name}: no signal pins")
+    if unrelated:
+        faults.append(f"{name}: {len(unrelated)} of {len(signals)} signal pins and buses lack related_power_pin VDD "
+                      f"or related_ground_pin VSS ({', '.join(unrelated[:4])}{', ...' if len(unrelated) > 4 else ''})")
+    voltage_text = ", ".join(f"{key} {value:.2f} V" for key, value in sorted(voltages.items())) or "none"
+    summary = (f"supply: {name} voltage map {voltage_text}; pg_pin {', '.join(sorted(pg_pins)) or 'none'}; "
+               f"{len(signals) - len(unrelated)} of {len(signals)} signal pins and buses related")
+    return faults, summary
 
 
 def main():
@@ -93,6 +139,10 @@ def main():
         lines += summary
         if not passed:
             failures.append(f"{name} read-back failed, log in {work}")
+    for corner in CORNERS:
+        faults, summary = supply_check(os.path.join(views, f"manus_ra_{corner}.lib"), corner)
+        lines.append(summary)
+        failures += faults
     for corner in CORNERS:
         model_ok, model, _ = results[f"model {corner}"]
         flat_ok, flat, _ = results[f"nominal {corner}"]
