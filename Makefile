@@ -77,6 +77,7 @@ views: $(FINAL_RESULTS)/6_final.odb
 	cp $(FINAL_RESULTS)/6_final.v $(BUILD)/views/manus_ra.v
 	cp constraints/manus_ra_func.sdc constraints/manus_ra_shift.sdc constraints/manus_ra_capture.sdc $(BUILD)/views/
 	$(PYTHON) flow/scan_chains.py $(BUILD)/views/manus_ra.v --out $(BUILD)/views/manus_ra.chains
+	openroad -python -exit flow/spare_inventory.py --odb $< --out $(BUILD)/views/manus_ra.spares
 	MANUS_DB=$< MANUS_VIEWS=$(BUILD)/views openroad -exit -no_init flow/write_spef.tcl > $(BUILD)/views/logs/spef.log 2>&1
 	status=0; pids=""; \
 	for corner in slow typ fast; do \
