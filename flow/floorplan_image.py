@@ -6,6 +6,7 @@ import pya
 def_file = os.environ["IMAGE_DEF"]
 image_file = os.environ["IMAGE_FILE"]
 image_width = int(os.environ.get("IMAGE_WIDTH", "1600"))
+spare_script = os.environ.get("IMAGE_SPARE_SCRIPT")
 
 # DIE AND CORE
 # The LEF/DEF reader keeps neither the die area nor the rows, so both are taken from the DEF text.
@@ -54,6 +55,8 @@ top = layout.top_cell()
 
 macros = []
 cells = []
+islands = {}
+spare_cells = 0
 for instance in top.each_inst():
     name = instance.property("instance")
     if name is None:
@@ -63,6 +66,11 @@ for instance in top.each_inst():
         macros.append((name, master, instance.bbox()))
     elif not re.match(r"sg13g2_(fill|decap)_", master):
         cells.append(instance.bbox())
+        spare = re.match(r"spare_(.+?)_[a-z0-9]+_\d+$", name)
+        if spare:
+            islands.setdefault(spare.group(1), pya.Box())
+            islands[spare.group(1)] += instance.bbox()
+            spare_cells += 1
 
 # Pin shapes sit on the .PIN layers of the top cell, one name property each.
 pins = []
@@ -74,6 +82,16 @@ for layer_index in layout.layer_indexes():
                 pins.append((name, shape.bbox()))
 if not macros or not cells or not pins:
     raise RuntimeError(f"{def_file}: found {len(macros)} macros, {len(cells)} cells, {len(pins)} pins")
+
+# SPARE GRID
+# The pitch is read from the script that places the islands, so that the two always agree.
+spare_pitch = None
+if spare_script:
+    text = open(spare_script).read()
+    pitch = [re.search(rf"^set pitch_{axis} ([\d.]+)$", text, re.M) for axis in "xy"]
+    if None in pitch:
+        raise RuntimeError(f"{spare_script}: no pitch_x or pitch_y")
+    spare_pitch = [round(float(match.group(1)) / layout.dbu) for match in pitch]
 
 # PIN GROUPS
 # Pins are grouped by side and by the name before the first underscore, and clocks and
@@ -126,7 +144,7 @@ def side_margin(side):
 margin_left = side_margin("west")
 margin_right = side_margin("east")
 margin_top = 70
-margin_bottom = 50
+margin_bottom = 82
 scale = (image_width - margin_left - margin_right) / die.width()
 image_height = round(die.height() * scale) + margin_top + margin_bottom
 
@@ -165,6 +183,17 @@ die_pen.setWidthF(1.5)
 painter.setPen(die_pen)
 painter.drawRect(to_rect(die))
 
+# SPARE GRID LINES
+grid_color = pya.QColor(70, 70, 70, 100)
+if spare_pitch and islands:
+    grid_pen = pya.QPen(grid_color)
+    grid_pen.setWidthF(1.0)
+    painter.setPen(grid_pen)
+    for x in range(core.left + spare_pitch[0], core.right, spare_pitch[0]):
+        painter.drawLine(pya.QPointF(to_x(x), to_y(core.top)), pya.QPointF(to_x(x), to_y(core.bottom)))
+    for y in range(core.bottom + spare_pitch[1], core.top, spare_pitch[1]):
+        painter.drawLine(pya.QPointF(to_x(core.left), to_y(y)), pya.QPointF(to_x(core.right), to_y(y)))
+
 # MACROS
 macro_pen = pya.QPen(pya.QColor("#2f4f7a"))
 macro_pen.setWidthF(1.2)
@@ -193,6 +222,33 @@ for name, master, box in macros:
     painter.setFont(font(max(size - 4, 11)))
     painter.drawText(pya.QRectF(-width / 2, 2, width, size), int(pya.Qt.AlignHCenter | pya.Qt.AlignTop), kind)
     painter.restore()
+
+# SPARE ISLANDS
+# One marker per island at the centre of its cells, a square on the grid and a larger diamond for
+# the islands of twice the mix.
+grid_island = ("#ff9800", "#5a2e00")
+hot_island = ("#d81b60", "#4a0020")
+
+
+def island_marker(x, y, hot):
+    fill, line = hot_island if hot else grid_island
+    pen = pya.QPen(pya.QColor(line))
+    pen.setWidthF(1.3)
+    painter.setPen(pen)
+    painter.setBrush(pya.QBrush(pya.QColor(fill)))
+    if hot:
+        size = 9
+        points = [pya.QPointF(x, y - size), pya.QPointF(x + size, y), pya.QPointF(x, y + size), pya.QPointF(x - size, y)]
+        painter.drawPolygon(pya.QPolygonF(points))
+    else:
+        size = 5.5
+        painter.drawRect(pya.QRectF(x - size, y - size, 2 * size, 2 * size))
+
+
+hot_islands = {island for island in islands if not re.match(r"x\d+_y\d+$", island)}
+for island, box in sorted(islands.items(), key=lambda item: item[0] in hot_islands):
+    center = box.center()
+    island_marker(to_x(center.x), to_y(center.y), island in hot_islands)
 
 # PIN MARKS
 palette = ["#1f5fbf", "#2e8b3a", "#7b3fa8", "#d07000", "#00838f", "#8d6e00"]
@@ -292,33 +348,49 @@ painter.setFont(font(18, True))
 title = f"{top.name}   {die.width() * layout.dbu:,.0f} x {die.height() * layout.dbu:,.0f} um"
 painter.drawText(pya.QPointF(margin_left, 24), title)
 painter.setFont(font(15))
-summary = f"{len(macros)} SRAM macros, {len(cells):,} standard cells without fill, no routing or power grid"
+summary = f"{len(macros)} SRAM macros, {len(cells):,} standard cells without fill"
+if islands:
+    summary += f" ({spare_cells:,} spare cells in {len(islands)} islands)"
+summary += ", no routing or power grid"
 painter.drawText(pya.QPointF(margin_left + pya.QFontMetrics(font(18, True)).horizontalAdvance(title) + 24, 24), summary)
 
+# The legend runs along the bottom, below the south pin labels.
 legend = [
     ("SRAM macro", "box", "#b9cbe6", "#2f4f7a"),
     ("standard cells", "box", cell_color.name(), cell_color.name()),
     ("core", "dash", None, "#888888"),
     ("clock and reset pins", "tick", None, clock_color),
 ]
+if islands:
+    legend += [("spare island", "square", None, None), ("hot spare island (double mix)", "diamond", None, None)]
+    if spare_pitch:
+        legend.append((f"spare grid {spare_pitch[0] * layout.dbu:.0f} x {spare_pitch[1] * layout.dbu:.0f} um",
+                       "line", None, None))
 painter.setFont(label_font)
 x = image_width - margin_right
+baseline = image_height - 12
 for text, style, fill, line in reversed(legend):
     x -= metrics.horizontalAdvance(text) + 34
-    pen = pya.QPen(pya.QColor(line))
-    pen.setWidthF(1.4)
-    if style == "dash":
-        pen.setStyle(pya.Qt.DashLine)
-    painter.setPen(pen)
-    if style == "tick":
-        painter.drawLine(pya.QPointF(x + 8, 10), pya.QPointF(x + 8, 26))
+    if style in ("square", "diamond"):
+        island_marker(x + 8, baseline - 6, style == "diamond")
     else:
-        painter.setBrush(pya.QBrush(pya.QColor(fill)) if fill else pya.QBrush(pya.Qt.NoBrush))
-        painter.drawRect(pya.QRectF(x, 11, 16, 13))
+        pen = pya.QPen(grid_color if style == "line" else pya.QColor(line))
+        pen.setWidthF(2.0 if style == "line" else 1.4)
+        if style == "dash":
+            pen.setStyle(pya.Qt.DashLine)
+        painter.setPen(pen)
+        if style == "tick":
+            painter.drawLine(pya.QPointF(x + 8, baseline - 14), pya.QPointF(x + 8, baseline + 2))
+        elif style == "line":
+            painter.drawLine(pya.QPointF(x, baseline - 6), pya.QPointF(x + 16, baseline - 6))
+        else:
+            painter.setBrush(pya.QBrush(pya.QColor(fill)) if fill else pya.QBrush(pya.Qt.NoBrush))
+            painter.drawRect(pya.QRectF(x, baseline - 13, 16, 13))
     painter.setPen(pya.QColor("#000000"))
-    painter.drawText(pya.QPointF(x + 22, 24), text)
+    painter.drawText(pya.QPointF(x + 22, baseline), text)
 
 painter.end()
 if not image.save(image_file, "PNG"):
     raise RuntimeError(f"cannot write {image_file}")
-print(f"{image_file}: {image_width} x {image_height}, {len(macros)} macros, {len(cells)} cells, {len(pins)} pins")
+print(f"{image_file}: {image_width} x {image_height}, {len(macros)} macros, {len(cells)} cells, {len(pins)} pins, "
+      f"{len(islands)} spare islands")

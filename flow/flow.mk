@@ -101,6 +101,7 @@ final-image: $(FINAL_RESULTS)/6_final.odb
 floorplan-image: $(FINAL_RESULTS)/6_final.odb
 	mkdir -p $(FLOW_BUILD)
 	IMAGE_DEF=$(FINAL_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_BUILD)/floorplan.png IMAGE_WIDTH=1600 \
+	  IMAGE_SPARE_SCRIPT=flow/spares.tcl \
 	  IMAGE_LEFS="$(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(wildcard $(SRAM_LEF_DIR)/RM_IHPSG13_*P_*_c2_bm_bist.lef)" \
 	  QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/floorplan_image.py
 
