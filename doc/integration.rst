@@ -321,6 +321,13 @@ edge) or the name of a hot island. A frozen-layer check or a patch script can ma
 ``spare_*``. ``flow/spares.tcl`` places the islands after global placement, and the placer
 legalizes them with the logic around them.
 
+The tree builder fills most clock leaves to the fanout limit, so a spare flop's nearest leaf
+with a free load can be far from it. On a trial of the islands over the release 1.0 layout,
+641 of the 823 core leaves had 8 loads, and 17 of the 48 spare flops had their nearest usable
+leaf more than 150 um away (350 um at most). Such a fix takes the longer clock wire or moves a
+register between leaves, and must time the result. The figures for the signed-off layout are
+given by the inventory of ``make views``.
+
 Hand-off views
 --------------
 
@@ -342,6 +349,10 @@ Hand-off views
      - the final scan-inserted netlist
    * - ``manus_ra.chains``
      - the 16 chains: ports, shift group, length, flops in shift order and lockup latches
+   * - ``manus_ra.spares``
+     - every spare cell with its master, kind, island, origin, orientation and the tie net of
+       each input, and for each spare flop the nearest core clock leaf and core reset net that
+       have a load to spare
    * - ``manus_ra_slow.spef``, ``_typ``, ``_fast``
      - parasitics extracted from the final layout, with 1.12, 1.00 and 0.88 times the nominal
        wire capacitance, as sign-off reads them
