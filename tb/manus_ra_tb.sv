@@ -163,6 +163,8 @@ module manus_ra_tb;
   bit records_started = 1'b0;
   int unsigned first_transfer_cycle = 0;
   int unsigned final_verdict_cycle = 0;
+  real first_transfer_ns = 0.0;
+  real final_verdict_ns = 0.0;
   int ingress_stall_cycles = 0;
   int stalled_run = 0;
   int queue_full_stalls = 0;
@@ -368,6 +370,16 @@ module manus_ra_tb;
                        latency_measured[block], latency_expected[block][15:0]));
     end
   endtask
+
+  // WORKLOAD WINDOW
+  // The driver and the monitor set the cycle numbers half a period ahead, so the times are
+  // taken at the rising edge that moves the word, where core_cycle still holds the cycle before.
+  always @(posedge clk_core) begin
+    if (records_started && core_cycle + 1 == first_transfer_cycle)
+      first_transfer_ns = $realtime;
+    if (core_cycle + 1 == final_verdict_cycle)
+      final_verdict_ns = $realtime;
+  end
 
   // RECORD DRIVER
   task automatic send_record(input logic [63:0] word);
@@ -750,12 +762,14 @@ module manus_ra_tb;
       fail($sformatf("%0d ingress stall cycles for %0d notices with res_ready high", ingress_stall_cycles, notices));
   endtask
 
+  // The power window is the record stream, from the first record taken at rec_* to the last
+  // verdict taken at res_*, so configuration, the die-start clear and the drain stay outside.
   task automatic run_workload();
-    real start;
-    start = $realtime;
     run_case("workload");
-    $display("FIGURE workload_start_ns %0d", int'(start));
-    $display("FIGURE workload_end_ns %0d", int'($realtime));
+    if (first_transfer_ns == 0.0 || final_verdict_ns <= first_transfer_ns)
+      fail($sformatf("workload window from %0.3f to %0.3f ns is empty", first_transfer_ns, final_verdict_ns));
+    $display("FIGURE workload_start_ns %0d", int'(first_transfer_ns));
+    $display("FIGURE workload_end_ns %0d", int'(final_verdict_ns));
     report_throughput(1'b0);
   endtask
 
