@@ -2,8 +2,9 @@ Manus-RA static IR and shift hold
 =================================
 
 This note gives the static IR drop of Manus-RA in its two workloads and its hold timing in scan
-shift, as the requirements ask. Every figure comes from run clean-02, the ``make signoff`` of
-commit b889090 from a clean checkout (``runs/clean.rst``).
+shift, as the requirements ask. The figures come from run clean-02, the ``make signoff`` of
+commit b889090 from a clean checkout (``runs/clean.rst``), except those of the functional record
+window, which come from run ir-window-01, the release 1.0 database with the bench's record window.
 
 Static IR
 ---------
@@ -27,7 +28,12 @@ chip's TopMetal2 straps land.
    * - functional
      - ``test=workload``: a full record stream of 32 blocks of 256 to 339 records, offered one
        a cycle, with every block-end scan, notice and result word, ``clk_core`` at 120 MHz
-     - 4,664 to 104,492 ns (11,980 ``clk_core`` cycles)
+     - 9,472 to 88,095 ns (9,434 ``clk_core`` cycles), run ir-window-01
+     - 79.9 mW
+   * - functional, whole run
+     - the same run, with the configuration, the die-start clear and the final drain around the
+       record stream
+     - 4,664 to 104,492 ns (11,980 ``clk_core`` cycles), run clean-02
      - 73.7 mW
    * - shift
      - ``test=shift``: random scan data in every chain, the four groups clocked 10 ns apart,
@@ -35,13 +41,14 @@ chip's TopMetal2 straps land.
      - 4,670 to 44,670 ns (1,000 shift frames)
      - 24.6 mW
 
-The sign-off tool takes the mean power over the window. The shift window is shifting
-throughout. The functional window also holds the configuration, the die-start clear and the
-final drain around the 9,434 cycles from the first record to the last verdict, so the record
-stream's own power is higher than the mean. If all the window's energy fell within those
-cycles, the drop would grow by at most 11,980 / 9,434 = 1.27 times, to 1.36%, which is still
-within 1.6%. Of the functional power, 32.8 mW is in the clock network and
-9.5 mW in the SRAMs. Of the shift power, 7.7 mW is in the clock network.
+The sign-off tool takes the mean power over the window. The functional window is the record
+stream, from the clock edge at which the first record is taken at ``rec_*`` to the one at which
+the last verdict is taken at ``res_*``. The bench prints these times as ``workload_start_ns``
+and ``workload_end_ns``. Release 1.0 was signed off on the whole run of the case, whose mean
+power is 8% below that of the record stream. Both functional windows were measured on the
+release 1.0 database. The shift window is shifting throughout. Of the functional power in the
+record window, 32.8 mW is in the clock network and 14.8 mW in the SRAMs. Of the shift power,
+7.7 mW is in the clock network.
 
 .. list-table::
    :header-rows: 1
@@ -55,11 +62,23 @@ within 1.6%. Of the functional power, 32.8 mW is in the clock network and
      - Margin to 1.6%
    * - functional
      - ``VDD``
+     - 13.4 mV
+     - 1.11%
+     - x = 1,509 um, y = 84 um
+     - 0.49 points (5.8 mV)
+   * - functional
+     - ``VSS``
+     - 13.6 mV
+     - 1.13%
+     - x = 1,509 um, y = 87 um
+     - 0.47 points (5.6 mV)
+   * - functional, whole run
+     - ``VDD``
      - 12.6 mV
      - 1.05%
      - x = 1,509 um, y = 84 um
      - 0.55 points (6.6 mV)
-   * - functional
+   * - functional, whole run
      - ``VSS``
      - 12.9 mV
      - 1.07%
@@ -78,15 +97,15 @@ within 1.6%. Of the functional power, 32.8 mW is in the clock network and
      - x = 1,509 um, y = 87 um
      - 1.21 points (14.6 mV)
 
-The functional worst drop lies on the clock buffer ``clkbuf_5_8_0_core_clock_g1_regs`` in the
-south gap between the counter macros, where the result and APB logic is dense. It is 231 um
-along the length from the middle tap (x = 1,740 um) and 350 um below the taps' height, so its
-current runs along the TopMetal1 straps and the Metal5 mesh. The drop falls towards both ends,
-where the SRAMs and the sparse logic draw little, and it does not dip at the taps, because the
-straps carry the current along the height.
+In both functional windows the worst drop lies on the clock buffer
+``clkbuf_5_8_0_core_clock_g1_regs`` in the south gap between the counter macros, where the
+result and APB logic is dense. It is 231 um along the length from the middle tap (x = 1,740 um)
+and 350 um below the taps' height, so its current runs along the TopMetal1 straps and the
+Metal5 mesh. The drop falls towards both ends, where the SRAMs and the sparse logic draw little,
+and it does not dip at the taps, because the straps carry the current along the height.
 
 Worst drop (mV) in each tenth of the length, from ``flow/ir_profile.py`` on the sign-off tool's
-node voltages:
+node voltages of run clean-02:
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +121,7 @@ node voltages:
      - 8
      - 9
      - 10
-   * - functional, ``VDD``
+   * - functional, whole run, ``VDD``
      - 7.38
      - 9.85
      - 10.73
@@ -113,7 +132,7 @@ node voltages:
      - 10.00
      - 8.31
      - 6.60
-   * - functional, ``VSS``
+   * - functional, whole run, ``VSS``
      - 7.25
      - 9.87
      - 10.84
@@ -255,5 +274,7 @@ What was run
   IR), run clean-02.
 * ``make shift-sim``, ``make clock-report`` and ``make hold-report`` on the same database, all
   within that ``make signoff``.
+* ``signoff run --only power,ir`` on the database of clean-02 with the bench's record window,
+  run ir-window-01. The database was not rebuilt.
 * Not run: a timing simulation of shift with back-annotated delays, and an analysis of shift at
   the chip level with the chip's clock tree ahead of ``test_clk``.
