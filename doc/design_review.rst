@@ -279,3 +279,53 @@ starts, and a read in the cycle of its write returns 0.
        assigns, would reach S7.
      - ``test=apb`` (case ``pool_read``, with POOL reads throughout the die, 24 of them taken
        in the S6 or S7 cycle of their entry)
+
+Release 1.1 review: hand-off of release 1.0
+-------------------------------------------
+
+Release 1.0 was read as a chip team reads a block at hand-off, for what a fix after tape-out,
+the kit's full rule deck and the chip's own flows would need from it. The RTL is unchanged by
+every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A fix after tape-out needs one gate more in the result path. Release 1.0 has no spare
+       cell in its base layers, so the fix must be made in every layer.
+     - medium
+     - 43 islands of spare gates and scan flops on a 240 x 170 um grid over the logic and at
+       the result path, the APB registers and the allocator, inputs tied and outputs open (see
+       the integration notes, section Spare cells).
+     - floorplan check in CI (mix, ties, share, reach, no spare on a chain), the spare
+       inventory of ``make views``, run clean-03
+   * - 2
+     - The sign-off configuration set ``extra_rules = false``, so the kit's extra DRC rules had
+       never run on the block, and a marker of theirs would not have failed sign-off.
+     - medium
+     - The setting is removed, so every sign-off run checks the extra rules.
+     - run drc-extra-01 (release 1.0 database, 862 rules, no marker, 1,547 s on 8 threads), run
+       clean-03
+   * - 3
+     - The functional power window held the configuration, the die-start clear and the drain as
+       well as the 9,434 record cycles, so the signed-off drop (1.07%) was the mean over 11,980
+       cycles and below the record stream's own. The bound of 1.36% given for the stream rested
+       on the SRAM energy staying within the stream, which the measured window does not bear
+       out (14.8 mW of SRAM power in the stream against 9.5 mW over the whole run).
+     - low
+     - The bench's window runs from the first record to the last verdict.
+     - run ir-window-01 (release 1.0 database: 79.9 mW, 1.13%), run clean-03
+   * - 4
+     - A chip flow that reads the Liberty models for supply connectivity found ``VDD`` and
+       ``VSS`` as plain input pins and no related supply on any signal pin.
+     - low
+     - Each corner's model gets ``pg_pin`` groups for ``VDD`` and ``VSS``, a voltage map and
+       ``related_power_pin`` and ``related_ground_pin`` on every signal pin and bus
+       (``flow/liberty_supply.py``).
+     - the views' read-back of ``make views``, which fails on a model without them
