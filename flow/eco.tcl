@@ -73,7 +73,8 @@ repair_design -cap_margin 10 -slew_margin 10
 # SRAM PINS
 # repair_design judges a net that it buffers without its wires, and the first ECO of route-06
 # left three SRAM inputs over their slew limit and one SRAM output over its load limit. Each
-# macro pin within 10% of its limit gets a buffer of its own beside the pin.
+# macro pin within 20% of its limit gets a buffer of its own beside the pin. With 10%, the full
+# reroute below took three count-macro inputs from 0.538 to 0.636 ns against 0.596 (route-07).
 set units [$block getDbUnitsPerMicron]
 set pin_buffers 0
 foreach inst [$block getInsts] {
@@ -90,13 +91,13 @@ foreach inst [$block getInsts] {
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
     if {[$iterm isInputSignal]} {
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      if {$slew > 0.536} {
+      if {$slew > 0.477} {
         insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location -buffer_name sram_pin_buffer_$pin_buffers
         incr pin_buffers
       }
     } elseif {[$iterm isOutputSignal]} {
       set load [[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max]
-      if {$load > 57.6e-15} {
+      if {$load > 51.2e-15} {
         insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -location $location -buffer_name sram_pin_buffer_$pin_buffers
         incr pin_buffers
       }
@@ -129,8 +130,12 @@ foreach pin $clock_pins {
 puts [format "ECO: %d SRAM clock pins delayed, latest register at %.3f ns" $clock_buffers $latest]
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap -verbose
-repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap,buffer -verbose
+# Setup is repaired to 0.4 ns, because the full reroute below can move a path by that much. In
+# route-07 a 614 um Metal5 wire to an SRAM enable came to lie beside a supply strap, its load
+# rose from 0.092 to 0.168 pF and the path from +0.107 to -0.210 ns. Nine endpoints lay under
+# 0.35 ns before that ECO.
+repair_timing -setup -setup_margin 0.4 -sequence sizeup,swap -verbose
+repair_timing -setup -setup_margin 0.4 -sequence sizeup,swap,buffer -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # LEGALIZE

@@ -269,6 +269,8 @@ foreach island $islands {
     incr spare_count
     lappend created $inst
   }
+  # Supply pins are joined before dont_touch is set, since global_connect skips such cells.
+  global_connect
   foreach inst $created {
     set master_name [[$inst getMaster] getName]
     if {$master_name eq "sg13g2_tielo"} {
@@ -297,7 +299,6 @@ foreach island $islands {
   lappend placed [list $island_name [expr {$origin_x / double($units)}] [expr {$origin_y / double($units)}] \
     [llength $created]]
 }
-global_connect
 
 # REACH
 # Every register must have an island within about 150 um.
