@@ -148,3 +148,13 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - 0
      - 736,429
      - ``clean.rst``
+   * - route-07
+     - 6509afc
+     - GDS and ECO (spare islands); sign-off not run
+     - -0.210 (ECO extraction)
+     - not recorded
+     - +0.075
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``route_07.rst``
