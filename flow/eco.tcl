@@ -76,7 +76,11 @@ repair_design -cap_margin 10 -slew_margin 10
 # macro pin within 20% of its limit gets a buffer of its own beside the pin. With 10%, the full
 # reroute below took three count-macro inputs from 0.538 to 0.636 ns against 0.596 (route-07).
 set units [$block getDbUnitsPerMicron]
-set pin_buffers 0
+
+# Every pin is judged before any buffer goes in, because a net that has lost a load to a buffer
+# reads without its wires, and route-08 left three pins of a shared mask net over the limit.
+set over_slew {}
+set over_load {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -92,17 +96,26 @@ foreach inst [$block getInsts] {
     if {[$iterm isInputSignal]} {
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       if {$slew > 0.477} {
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location -buffer_name sram_pin_buffer_$pin_buffers
-        incr pin_buffers
+        lappend over_slew [list $pin $location]
       }
     } elseif {[$iterm isOutputSignal]} {
       set load [[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max]
       if {$load > 51.2e-15} {
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -location $location -buffer_name sram_pin_buffer_$pin_buffers
-        incr pin_buffers
+        lappend over_load [list [get_nets -of_objects $pin] $location]
       }
     }
   }
+}
+set pin_buffers 0
+foreach entry $over_slew {
+  lassign $entry pin location
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location -buffer_name sram_pin_buffer_$pin_buffers
+  incr pin_buffers
+}
+foreach entry $over_load {
+  lassign $entry net location
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location $location -buffer_name sram_pin_buffer_$pin_buffers
+  incr pin_buffers
 }
 puts "ECO: $pin_buffers SRAM pin buffers"
 
@@ -180,11 +193,17 @@ repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 set route_args [list -or_seed 42 -output_drc $::env(MANUS_ECO_OUT)/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-if {[check_antennas]} {
+# Rerouted long nets can break the rule again, so diodes and routing are repeated up to three
+# times. Route-08 ended one round short with one net at a ratio of 452.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
   repair_antennas -ratio_margin 20
   detailed_route {*}$route_args
+  incr rounds
 }
-check_antennas -report_file $::env(MANUS_ECO_OUT)/eco_antennas.log
+if {[check_antennas -report_file $::env(MANUS_ECO_OUT)/eco_antennas.log]} {
+  error "antenna violations remain after $rounds rounds of repair"
+}
 
 # FILL
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -15,20 +15,20 @@ manus_ra,bench_verdict_latency_block_1300,265
 manus_ra,bench_verdict_latency_block_1302,265
 manus_ra,bench_verdict_latency_block_1401,268
 manus_ra,bench_verdict_latency_cycles,265
-manus_ra,bench_workload_end_ns,104492
-manus_ra,bench_workload_start_ns,4664
-manus_ra,cell_area_um2,736429
+manus_ra,bench_workload_end_ns,88095
+manus_ra,bench_workload_start_ns,9472
+manus_ra,cell_area_um2,748351
 manus_ra,core_area_um2,2.92952e+06
 manus_ra,die_area_um2,3.0276e+06
 manus_ra,die_aspect_ratio,4
-manus_ra,excepted_endpoints,23309
+manus_ra,excepted_endpoints,23303
 manus_ra,exceptions,22
-manus_ra,hold_slack_ns,0.040933
+manus_ra,hold_slack_ns,0.053528
 manus_ra,ingress_stalls_beyond_notices,-2
 manus_ra,max_delays_ns,34.333
 manus_ra,period_ns,8.333
-manus_ra,power_mw,73.7204
-manus_ra,setup_slack_ns,0.15874
+manus_ra,power_mw,80.0191
+manus_ra,setup_slack_ns,0.233386
 manus_ra,synth_cells,40308
-manus_ra,timed_endpoints,53603
-manus_ra,wire_length_um,2.7012e+06
+manus_ra,timed_endpoints,53600
+manus_ra,wire_length_um,2.71054e+06
