@@ -322,11 +322,45 @@ edge) or the name of a hot island. A frozen-layer check or a patch script can ma
 legalizes them with the logic around them.
 
 The tree builder fills most clock leaves to the fanout limit, so a spare flop's nearest leaf
-with a free load can be far from it. On a trial of the islands over the release 1.0 layout,
-641 of the 823 core leaves had 8 loads, and 17 of the 48 spare flops had their nearest usable
-leaf more than 150 um away (350 um at most). Such a fix takes the longer clock wire or moves a
-register between leaves, and must time the result. The figures for the signed-off layout are
-given by the inventory of ``make views``.
+with a free load can be far from it. On the route-08 layout the median distance was 67 um, and
+18 of the 48 spare flops had their nearest usable leaf more than 150 um away (609 um at most).
+Such a fix takes the longer clock wire or moves a register between leaves, and must time the
+result. The reset nets with a free load were within 119 um of every spare flop.
+
+The inventory of ``make views`` (route-08) counts the spares by region as follows. The west and
+east thirds of the length end at 1,160 and 2,320 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Region
+     - Islands
+     - Cells
+     - Flops
+   * - grid, west third
+     - 11
+     - 220
+     - 11
+   * - grid, centre third
+     - 20
+     - 400
+     - 20
+   * - grid, east third
+     - 7
+     - 140
+     - 7
+   * - hot islands (each)
+     - 5
+     - 39
+     - 2
+   * - total
+     - 43
+     - 955
+     - 48
+
+Of the 955 cells, 672 are gates, 48 are flops and 235 are tie cells. They take 11,111 um2,
+1.5% of the standard-cell area of the final layout.
 
 Hand-off views
 --------------
