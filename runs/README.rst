@@ -158,3 +158,13 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - 0 (router)
      - not recorded
      - ``route_07.rst``
+   * - route-08
+     - 1635613
+     - GDS and ECO; full sign-off failed on ``antenna`` and ``electrical``
+     - +0.233 (sign-off)
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0 (router)
+     - 748,351
+     - ``route_08.rst``
