@@ -73,51 +73,213 @@ repair_design -cap_margin 10 -slew_margin 10
 # SRAM PINS
 # repair_design judges a net that it buffers without its wires, and the first ECO of route-06
 # left three SRAM inputs over their slew limit and one SRAM output over its load limit. Each
-# macro pin within 20% of its limit gets a buffer of its own beside the pin. With 10%, the full
-# reroute below took three count-macro inputs from 0.538 to 0.636 ns against 0.596 (route-07).
+# macro pin near its limit gets a buffer of its own beside the pin. The full reroute below moves
+# these figures: between the routed database and the ECO's route in clean-03, an unbuffered SRAM
+# input's slew grew by up to 1.56 times and an output's load by up to 1.69 times, which took
+# u_spare_sol B_WEN from 0.443 to 0.596 ns (limit 0.595) and u_count_p3 A_DOUT[29] from 40.9 to
+# 65.9 fF (limit 64). A pin is therefore buffered from 55% of its limit (0.33 ns, 35.2 fF), with
+# room for 1.8 times the growth.
 set units [$block getDbUnitsPerMicron]
 
 # Every pin is judged before any buffer goes in, because a net that has lost a load to a buffer
 # reads without its wires, and route-08 left three pins of a shared mask net over the limit.
-set over_slew {}
-set over_load {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+proc sram_pins_over {slew_bound load_bound} {
+  set over_slew {}
+  set over_load {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set box [$iterm getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
-    if {[$iterm isInputSignal]} {
-      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      if {$slew > 0.477} {
-        lappend over_slew [list $pin $location]
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        continue
       }
-    } elseif {[$iterm isOutputSignal]} {
-      set load [[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max]
-      if {$load > 51.2e-15} {
-        lappend over_load [list [get_nets -of_objects $pin] $location]
+      set box [$iterm getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]]
+      if {[$iterm isInputSignal]} {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $slew_bound} {
+          lappend over_slew [list $pin $location]
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        set load [[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max]
+        if {$load > $load_bound} {
+          lappend over_load [list [get_nets -of_objects $pin] $location $pin]
+        }
       }
     }
   }
+  return [list $over_slew $over_load]
 }
-set pin_buffers 0
-foreach entry $over_slew {
-  lassign $entry pin location
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location -buffer_name sram_pin_buffer_$pin_buffers
-  incr pin_buffers
+
+set ::pin_buffers 0
+set ::buffered_pins {}
+proc buffer_sram_pins {over} {
+  lassign $over over_slew over_load
+  foreach entry $over_slew {
+    lassign $entry pin location
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location -buffer_name sram_pin_buffer_$::pin_buffers
+    lappend ::buffered_pins [list [get_full_name $pin] $location]
+    incr ::pin_buffers
+  }
+  foreach entry $over_load {
+    lassign $entry net location pin
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location $location -buffer_name sram_pin_buffer_$::pin_buffers
+    lappend ::buffered_pins [list [get_full_name $pin] $location]
+    incr ::pin_buffers
+  }
+  return [expr {[llength $over_slew] + [llength $over_load]}]
 }
-foreach entry $over_load {
-  lassign $entry net location
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location $location -buffer_name sram_pin_buffer_$pin_buffers
-  incr pin_buffers
+
+# Each macro's halo is a hard placement blockage of 40 um, and the channel between u_count_p3
+# and u_badblock is blocked over 230 um, so the placer legalizes a pin buffer at least 40 um from
+# its pin, and up to 210 um for the pins in that channel. In clean-03 the load of u_count_p3
+# A_DOUT[29] read 74.6 fF behind its buffer, 207 um away. A buffer that lands more than 60 um from
+# its pin is moved to free sites of a row within 6 to 20 um of the pin, inside the blockage, and
+# fixed there; the blockage is cut around it, so that the placer counts it as placed in a row.
+set ::pinned_boxes {}
+proc overlaps {box boxes} {
+  lassign $box x0 y0 x1 y1
+  foreach other $boxes {
+    lassign $other a0 b0 a1 b1
+    if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+      return 1
+    }
+  }
+  return 0
 }
-puts "ECO: $pin_buffers SRAM pin buffers"
+proc inside_blockage {box} {
+  lassign $box x0 y0 x1 y1
+  foreach blockage [$::block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set b [$blockage getBBox]
+    if {$x0 >= [$b xMin] && $x1 <= [$b xMax] && $y0 >= [$b yMin] && $y1 <= [$b yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc subtract_box {rect box} {
+  lassign $rect x0 y0 x1 y1
+  lassign $box c0 d0 c1 d1
+  if {!($x0 < $c1 && $c0 < $x1 && $y0 < $d1 && $d0 < $y1)} {
+    return [list $rect]
+  }
+  set pieces {}
+  if {$c0 > $x0} {
+    lappend pieces [list $x0 $y0 $c0 $y1]
+  }
+  if {$c1 < $x1} {
+    lappend pieces [list $c1 $y0 $x1 $y1]
+  }
+  set m0 [expr {max($x0, $c0)}]
+  set m1 [expr {min($x1, $c1)}]
+  if {$d0 > $y0} {
+    lappend pieces [list $m0 $y0 $m1 $d0]
+  }
+  if {$d1 < $y1} {
+    lappend pieces [list $m0 $d1 $m1 $y1]
+  }
+  return $pieces
+}
+proc cut_blockages {boxes} {
+  foreach blockage [$::block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set b [$blockage getBBox]
+    set rect [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    if {![overlaps $rect $boxes]} {
+      continue
+    }
+    set rects [list $rect]
+    foreach box $boxes {
+      set next {}
+      foreach r $rects {
+        lappend next {*}[subtract_box $r $box]
+      }
+      set rects $next
+    }
+    odb::dbBlockage_destroy $blockage
+    foreach r $rects {
+      odb::dbBlockage_create $::block {*}$r
+    }
+  }
+}
+proc pin_buffers_to_pins {} {
+  set cut {}
+  set moved 0
+  set far 0
+  foreach entry $::buffered_pins {
+    lassign $entry name location
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set buffer ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[string match sram_pin_buffer_* [[$other getInst] getName]]} {
+        set buffer [$other getInst]
+      }
+    }
+    if {$buffer eq "" || [$buffer getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    set px [expr {round([lindex $location 0] * $::units)}]
+    set py [expr {round([lindex $location 1] * $::units)}]
+    set box [$buffer getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($cx - $px) + abs($cy - $py) <= 60 * $::units} {
+      continue
+    }
+    incr far
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set rows {}
+    foreach row [$::block getRows] {
+      set r [$row getBBox]
+      set distance [expr {abs(([$r yMin] + [$r yMax]) / 2 - $py)}]
+      if {[$r xMin] <= $px - $width && [$r xMax] >= $px + $width && $distance >= 6 * $::units && $distance <= 20 * $::units} {
+        lappend rows [list $distance $row]
+      }
+    }
+    set placed 0
+    foreach candidate [lsort -integer -index 0 $rows] {
+      set row [lindex $candidate 1]
+      set r [$row getBBox]
+      set site [[$row getSite] getWidth]
+      set x0 [expr {[$r xMin] + (($px - $width / 2 - [$r xMin]) / $site) * $site}]
+      foreach k {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+        set x [expr {$x0 + $k * $width}]
+        if {$x < [$r xMin] || $x + $width > [$r xMax]} {
+          continue
+        }
+        set cell [list $x [$r yMin] [expr {$x + $width}] [expr {[$r yMin] + $height}]]
+        if {[overlaps $cell $::pinned_boxes] || ![inside_blockage $cell]} {
+          continue
+        }
+        $buffer setOrient [$row getOrient]
+        $buffer setLocation $x [$r yMin]
+        $buffer setPlacementStatus FIRM
+        lappend ::pinned_boxes $cell
+        lappend cut $cell
+        set placed 1
+        incr moved
+        break
+      }
+      if {$placed} {
+        break
+      }
+    }
+  }
+  cut_blockages $cut
+  puts "ECO: $far SRAM pin buffers more than 60 um from their pins, $moved moved beside them"
+}
+
+buffer_sram_pins [sram_pins_over 0.33 35.2e-15]
+puts "ECO: $::pin_buffers SRAM pin buffers"
 
 # SRAM CLOCKS
 # The SRAM clock pins sit at the early end of clk_core's spread (0.601 ns in route-06 against
@@ -153,66 +315,101 @@ repair_timing -hold -hold_margin 0.05 -verbose
 
 # LEGALIZE
 # Only new and resized cells may move, so every other cell is locked around the placer.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_changed {} {
+  set changed {}
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name] || [lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  puts "ECO: [llength $changed] new or resized cells"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-puts "ECO: [llength $changed] new or resized cells"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # REROUTE
 # The detailed router stops on some jogs of the routed wires that it reads back (DRT-1010), so
 # every signal wire is removed and all nets are routed again, globally and in detail. Cells that
 # are new, resized or moved are counted for the log.
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    incr touched
+proc route_all {} {
+  set touched 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name] || [dict get $::before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      incr touched
+    }
   }
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-}
-puts "ECO: $touched new, resized or moved cells; every net routed again"
-global_route -congestion_report_file $::env(MANUS_ECO_OUT)/eco_congestion.rpt
-repair_antennas -iterations 5 -ratio_margin 20
-check_placement -verbose
-set route_args [list -or_seed 42 -output_drc $::env(MANUS_ECO_OUT)/eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-# Rerouted long nets can break the rule again, so diodes and routing are repeated up to three
-# times. Route-08 ended one round short with one net at a ratio of 452.
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas -ratio_margin 20
+  puts "ECO: $touched new, resized or moved cells; every net routed again"
+  global_route -congestion_report_file $::env(MANUS_ECO_OUT)/eco_congestion.rpt
+  repair_antennas -iterations 5 -ratio_margin 20
+  check_placement -verbose
+  set route_args [list -or_seed 42 -output_drc $::env(MANUS_ECO_OUT)/eco_drc.rpt -verbose 1]
   detailed_route {*}$route_args
-  incr rounds
-}
-if {[check_antennas -report_file $::env(MANUS_ECO_OUT)/eco_antennas.log]} {
-  error "antenna violations remain after $rounds rounds of repair"
+  # Rerouted long nets can break the rule again, so diodes and routing are repeated up to three
+  # times. Route-08 ended one round short with one net at a ratio of 452.
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas -ratio_margin 20
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  if {[check_antennas -report_file $::env(MANUS_ECO_OUT)/eco_antennas.log]} {
+    error "antenna violations remain after $rounds rounds of repair"
+  }
+  # FILL
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
 }
 
-# FILL
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
+legalize_changed
+pin_buffers_to_pins
+route_all
 write_db $::env(MANUS_ECO_OUT)/6_1_fill.odb
+extract_routed eco_after
+
+# SRAM PINS AFTER ROUTING
+# Any SRAM pin over 95% of its limit (0.566 ns, 60.8 fF) on the extracted route is buffered, and
+# the design is routed again, at most twice. The stage fails if a pin is still over the bound.
+for {set round 1} {1} {incr round} {
+  set over [sram_pins_over 0.566 60.8e-15]
+  set count [expr {[llength [lindex $over 0]] + [llength [lindex $over 1]]}]
+  puts "ECO: $count SRAM pins over 95% of their limits after routing round $round"
+  foreach entry [lindex $over 0] {
+    puts "ECO:   slew [get_full_name [lindex $entry 0]]"
+  }
+  foreach entry [lindex $over 1] {
+    puts "ECO:   load [get_full_name [lindex $entry 2]]"
+  }
+  if {$count == 0} {
+    break
+  }
+  if {$round > 2} {
+    error "SRAM pins over 95% of their limits after two more rounds of routing"
+  }
+  remove_fillers
+  buffer_sram_pins $over
+  legalize_changed
+  pin_buffers_to_pins
+  route_all
+  write_db $::env(MANUS_ECO_OUT)/6_1_fill.odb
+  extract_routed eco_after
+}
 
 # RESULT
-extract_routed eco_after
 puts "after the ECO"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -168,3 +168,13 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - 0 (router)
      - 748,351
      - ``route_08.rst``
+   * - clean-03
+     - 1a0c499
+     - ``make signoff`` from a clean checkout; SIGNOFF FAIL on ``electrical`` (two SRAM pins)
+     - +0.231 (sign-off)
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0 (extra rules included)
+     - 748,516
+     - ``clean.rst``

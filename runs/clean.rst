@@ -217,3 +217,44 @@ STA reads has no antenna diodes, and one of them (``ANTENNA_21``) sits on the AP
 the database from which the models are written. The ``rec_data[53]`` differences of up to 4 ps
 were not traced. Against the func SDC as signed off, with its driving cell and 5% derate, the
 models read 25 to 370 ps lower, since they leave both to the chip.
+
+clean-03 (commit 1a0c499): spares, full DRC deck, new IR window
+---------------------------------------------------------------
+
+Clean-03 cloned commit ``1a0c499`` beside the working tree and ran ``make signoff JOBS=8
+NUM_CORES=8`` once. An earlier start of a clean run of commit ``34c144d`` was cut off by a
+restart of the machine before it reached sign-off and left no result. Clean-03 took 84.6
+minutes: 24.5 for synthesis to GDS (detailed route 14.0), 21.5 for the ECO with its report and
+GDS, and the rest for sign-off, in which the kit's full DRC deck took 1,760 s. It ended with
+SIGNOFF FAIL on one check::
+
+    FAIL  electrical   22 of 28 items passed, 178 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_spare_sol.u_macro/B_WEN 0.5958 ns (at most 0.5952)
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_count_p3.u_macro/A_DOUT[29] 65.95 fF (at most 64)
+    SIGNOFF FAIL manus_ra (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
+
+The same two pins fail in ``shift`` and ``capture``. Every other check passed, the DRC deck with
+the extra rules included (862 rules, no marker), and so did the shift workload's power and IR
+(24.7 mW, 0.39%) and the project's own checks: shift simulation (16 of 16 chains), four-state
+check (4 of 4), clock report (``clk_core`` 0.499 ns slow, 0.250 ns fast; groups 0.163, 0.484,
+0.162, 0.058 ns slow), hold report (no endpoint under 50 ps) and the views' read-back.
+
+The ECO buffered both pins' nets only from 80% of the limits, and its full reroute moved them
+past the limits:
+
+* ``u_spare_sol`` ``B_WEN`` is driven by a ``sg13g2_buf_1`` 238 um away. Its wire went from
+  48.2 to 66.7 fF, and its slew from 0.443 to 0.596 ns.
+* ``u_count_p3`` ``A_DOUT[29]`` drives a buffer at (3218, 199), 200 um west of the pin, because
+  the channel between ``u_count_p3`` and ``u_badblock`` is a placement blockage over its whole
+  230 um width. Its load went from 40.9 to 65.9 fF. The ECO's own buffer for such a pin is
+  legalized just as far away, so it does not help: a trial with a bound of 55% put 216 buffers
+  in and still read 74.6 fF on this pin after routing.
+
+Over all SRAM pins whose nets the ECO left alone, the reroute changed an input's slew by up to
+1.56 times and an output's load by up to 1.69 times (median 1.01 and 0.99).
+
+Fixes, in the next commit: the ECO buffers SRAM pins from 55% of their limits (0.33 ns,
+35.2 fF); a pin buffer that the placer puts more than 60 um from its pin is moved into the
+blockage, onto a row 6 to 20 um from the pin, fixed there, and the blockage is cut around it;
+and after routing, any SRAM pin over 95% of its limit gets a buffer and the design is routed
+again, at most twice, before the stage fails.
