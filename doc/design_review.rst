@@ -304,14 +304,14 @@ every fix below.
        the result path, the APB registers and the allocator, inputs tied and outputs open (see
        the integration notes, section Spare cells).
      - floorplan check in CI (mix, ties, share, reach, no spare on a chain), the spare
-       inventory of ``make views``, run clean-03
+       inventory of ``make views``, run clean-04
    * - 2
      - The sign-off configuration set ``extra_rules = false``, so the kit's extra DRC rules had
        never run on the block, and a marker of theirs would not have failed sign-off.
      - medium
      - The setting is removed, so every sign-off run checks the extra rules.
      - run drc-extra-01 (release 1.0 database, 862 rules, no marker, 1,547 s on 8 threads), run
-       clean-03
+       clean-04
    * - 3
      - The functional power window held the configuration, the die-start clear and the drain as
        well as the 9,434 record cycles, so the signed-off drop (1.07%) was the mean over 11,980
@@ -320,7 +320,7 @@ every fix below.
        out (14.8 mW of SRAM power in the stream against 9.5 mW over the whole run).
      - low
      - The bench's window runs from the first record to the last verdict.
-     - run ir-window-01 (release 1.0 database: 79.9 mW, 1.13%), run clean-03
+     - run ir-window-01 (release 1.0 database: 79.9 mW, 1.13%), run clean-04
    * - 4
      - A chip flow that reads the Liberty models for supply connectivity found ``VDD`` and
        ``VSS`` as plain input pins and no related supply on any signal pin.
@@ -328,4 +328,5 @@ every fix below.
      - Each corner's model gets ``pg_pin`` groups for ``VDD`` and ``VSS``, a voltage map and
        ``related_power_pin`` and ``related_ground_pin`` on every signal pin and bus
        (``flow/liberty_supply.py``).
-     - the views' read-back of ``make views``, which fails on a model without them
+     - the views' read-back of ``make views``, which fails on a model without them, run
+       clean-04

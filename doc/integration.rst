@@ -292,14 +292,20 @@ select and next-state terms, and ``buf_2`` can drive a longer net of a fix.
 
 The grid has a pitch of 240 um along the length and 170 um across it, 15 by 5 cells over the
 core. A cell that holds at least one register gets an island at its centre, or at the nearest
-free row position if the centre falls in a macro or its halo. 38 of the 75 cells hold
-registers. A register is at most 128 um from the centre of its cell, and the floorplan check
-holds every register within 150 um of an island's centre on the placed design. Five hot islands
-of twice the mix stand where fixes are likeliest: at the median of the result queue's registers
-(``result_queue``), at the result output register by the south pins (``result_out``), at the
-median of the APB registers (``apb``) and at the 25th and 75th percentiles of the allocator's
-registers along the length (``alloc_west``, ``alloc_east``), since the allocator spans about
-800 um.
+free row position if the centre falls in a macro or its halo. 38 of the 75 cells hold registers.
+A register is at most 128 um from the centre of its cell, and the floorplan check holds every
+register within 150 um of an island's centre on the placed design. The layout picture of the
+README (``runs/floorplan.png``) draws the grid lines, the grid islands as orange squares and the
+hot islands as magenta diamonds. Rows 0 and 4 (the south and north 170 um) are SRAM rows and
+have islands only in their pin gaps: columns 6 to 8 in the south and 6 and 7 in the north. Row 1
+has an island in every column but the last, which the bad-block table fills. Rows 2 and 3 have
+islands in columns 2 to 10, and row 2 also in column 13: the placer put no register in the two
+ends of the middle band, west of 480 um and east of 2,640 um, but for that one cell. Five hot
+islands of twice the mix stand where fixes are likeliest: at the median of the result queue's
+registers (``result_queue``), at the result output register by the south pins (``result_out``),
+at the median of the APB registers (``apb``) and at the 25th and 75th percentiles of the
+allocator's registers along the length (``alloc_west``, ``alloc_east``), since the allocator
+spans about 800 um.
 
 Every input of a spare is tied low through a tie cell of its island, at most 8 inputs to a tie
 (the library's fanout limit), and every output is open. The gates and ties are ``dont_touch``.

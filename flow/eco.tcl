@@ -150,14 +150,18 @@ proc overlaps {box boxes} {
   }
   return 0
 }
+set ::hard_blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set b [$blockage getBBox]
+    lappend ::hard_blockages [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+}
 proc inside_blockage {box} {
   lassign $box x0 y0 x1 y1
-  foreach blockage [$::block getBlockages] {
-    if {[$blockage isSoft]} {
-      continue
-    }
-    set b [$blockage getBBox]
-    if {$x0 >= [$b xMin] && $x1 <= [$b xMax] && $y0 >= [$b yMin] && $y1 <= [$b yMax]} {
+  foreach b $::hard_blockages {
+    lassign $b b0 c0 b1 c1
+    if {$x0 >= $b0 && $x1 <= $b1 && $y0 >= $c0 && $y1 <= $c1} {
       return 1
     }
   }
@@ -249,15 +253,20 @@ proc pin_buffers_to_pins {} {
     foreach candidate [lsort -integer -index 0 $rows] {
       set row [lindex $candidate 1]
       set r [$row getBBox]
-      set site [[$row getSite] getWidth]
-      set x0 [expr {[$r xMin] + (($px - $width / 2 - [$r xMin]) / $site) * $site}]
+      # Slots are two cell widths apart from the row's start, so two moved buffers in a row stand
+      # at least a cell width apart, and in neighbouring rows they share a whole edge or stand a
+      # cell width apart: one site between them broke NW.b (0.62 um) in the trial of 1624ec4. A slot also
+      # keeps a cell width from the edge of the blockage, beyond which fill stands.
+      set pitch [expr {2 * $width}]
+      set x0 [expr {[$r xMin] + (($px - [$r xMin]) / $pitch) * $pitch}]
       foreach k {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
-        set x [expr {$x0 + $k * $width}]
+        set x [expr {$x0 + $k * $pitch}]
         if {$x < [$r xMin] || $x + $width > [$r xMax]} {
           continue
         }
         set cell [list $x [$r yMin] [expr {$x + $width}] [expr {[$r yMin] + $height}]]
-        if {[overlaps $cell $::pinned_boxes] || ![inside_blockage $cell]} {
+        set margin [list [expr {$x - $width}] [$r yMin] [expr {$x + 2 * $width}] [expr {[$r yMin] + $height}]]
+        if {[overlaps $cell $::pinned_boxes] || ![inside_blockage $margin]} {
           continue
         }
         $buffer setOrient [$row getOrient]
