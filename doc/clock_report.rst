@@ -86,6 +86,59 @@ Run clean-02 (commit b889090), ``make clock-report``:
 
 Hold buffers are 777 cells, 12,688 um2 of 736,429 um2, or 1.72%.
 
+Run clean-04 (commit 7e0382d, release 1.1), ``make clock-report``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Set
+     - Sinks
+     - Skew, slow (ns)
+     - Skew, fast (ns)
+     - Insertion, slow (ns)
+     - Insertion, fast (ns)
+   * - ``clk_core``, ``func``
+     - 5,680
+     - 0.501
+     - 0.248
+     - 2.612 to 3.113
+     - 1.101 to 1.349
+   * - ``pclk``, ``func``
+     - 207
+     - 0.127
+     - 0.057
+     - 2.643 to 2.770
+     - 1.074 to 1.130
+   * - shift group 0
+     - 1,468
+     - 0.162
+     - 0.090
+     - 3.098 to 3.260
+     - 1.342 to 1.432
+   * - shift group 1, APB registers included
+     - 1,475
+     - 0.467
+     - 0.273
+     - 3.119 to 3.586
+     - 1.295 to 1.568
+   * - shift group 2
+     - 1,475
+     - 0.167
+     - 0.087
+     - 3.085 to 3.252
+     - 1.321 to 1.407
+   * - shift group 3
+     - 1,469
+     - 0.070
+     - 0.054
+     - 3.115 to 3.185
+     - 1.332 to 1.386
+
+Hold buffers are 785 cells, 12,819 um2 of 750,940 um2, or 1.71%. The spare flops are no sinks:
+their clock pins are tied low. ``clk_core`` spreads 0.048 ns less at the slow corner than in
+release 1.0; this run's report does not show which sinks moved.
+
 The latest sinks of ``clk_core`` are registers on the leaves of group 1, and in shift group 1
 also takes the APB registers from their own tree, so it has the widest spread. The SRAM clock pins lie
 inside the register spread, because the ECO delays each one that is more than 0.5 ns ahead of

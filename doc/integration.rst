@@ -328,12 +328,13 @@ edge) or the name of a hot island. A frozen-layer check or a patch script can ma
 legalizes them with the logic around them.
 
 The tree builder fills most clock leaves to the fanout limit, so a spare flop's nearest leaf
-with a free load can be far from it. On the route-08 layout the median distance was 67 um, and
-18 of the 48 spare flops had their nearest usable leaf more than 150 um away (609 um at most).
+with a free load can be far from it. On the release 1.1 layout (run clean-04) the median
+distance is 68 um, and 18 of the 48 spare flops have their nearest usable leaf more than 150 um
+away (609 um at most).
 Such a fix takes the longer clock wire or moves a register between leaves, and must time the
-result. The reset nets with a free load were within 119 um of every spare flop.
+result. The reset nets with a free load are within 119 um of every spare flop.
 
-The inventory of ``make views`` (route-08) counts the spares by region as follows. The west and
+The inventory of ``make views`` (clean-04) counts the spares by region as follows. The west and
 east thirds of the length end at 1,160 and 2,320 um.
 
 .. list-table::
@@ -366,7 +367,7 @@ east thirds of the length end at 1,160 and 2,320 um.
      - 48
 
 Of the 955 cells, 672 are gates, 48 are flops and 235 are tie cells. They take 11,111 um2,
-1.5% of the standard-cell area of the final layout.
+1.48% of the 750,940 um2 of standard cells of the final layout (clean-04).
 
 Hand-off views
 --------------

@@ -6,6 +6,13 @@ shift, as the requirements ask. The figures come from run clean-02, the ``make s
 commit b889090 from a clean checkout (``runs/clean.rst``), except those of the functional record
 window, which come from run ir-window-01, the release 1.0 database with the bench's record window.
 
+Release 1.1 (run clean-04, commit 7e0382d) signs off the functional workload on the record
+window: 80.0 mW, with a worst drop of 13.7 mV (1.14%) on ``VSS`` at
+``clkbuf_leaf_147_core_clock_g1_regs`` (1,504 um, 147 um) and 13.4 mV (1.12%) on ``VDD``. The
+shift workload draws 24.7 mW, with 4.6 mV (0.39%) on ``VSS`` and 4.6 mV (0.39%) on ``VDD``. The
+spare cells, whose inputs are tied and which never switch, add leakage only. The tables below are
+those of release 1.0.
+
 Static IR
 ---------
 

@@ -178,3 +178,14 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - 0 (extra rules included)
      - 748,516
      - ``clean.rst``
+   * - clean-04
+     - 7e0382d
+     - ``make signoff`` from a clean checkout; SIGNOFF PASS on both workloads and ``--release``,
+       release 1.1
+     - +0.243 (sign-off)
+     - 0
+     - +0.079 (fast)
+     - 0
+     - 0 (extra rules included)
+     - 750,940
+     - ``clean.rst``

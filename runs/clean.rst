@@ -258,3 +258,123 @@ Fixes, in the next commit: the ECO buffers SRAM pins from 55% of their limits (0
 blockage, onto a row 6 to 20 um from the pin, fixed there, and the blockage is cut around it;
 and after routing, any SRAM pin over 95% of its limit gets a buffer and the design is routed
 again, at most twice, before the stage fails.
+
+clean-04 (commit 7e0382d): release 1.1
+--------------------------------------
+
+Clean-04 cloned commit ``7e0382d`` beside the working tree and ran ``make signoff JOBS=8
+NUM_CORES=8`` once. It ended with exit status 0 after 91.2 minutes::
+
+    PASS  drc          3 of 3 items passed, 1903 s
+    PASS  record       35 of 35 items passed, 0 s
+    SIGNOFF PASS manus_ra: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    ...
+    PASS  power        5 of 5 items passed, 104 s
+    PASS  ir           2 of 2 items passed, 205 s
+
+The ECO log of the run::
+
+    ECO: 216 SRAM pin buffers
+    ECO: 11 SRAM clock pins delayed, latest register at 3.132 ns
+    ECO: 33 SRAM pin buffers more than 60 um from their pins, 32 moved beside them
+    ECO: 0 SRAM pins over 95% of their limits after routing round 1
+    worst slack max 0.243
+    worst slack min 0.079
+
+The same ECO, run beforehand on the same routed database in the working tree, gave the same
+figures, and the sign-off tool's ``drc``, ``lvs``, ``electrical``, ``antenna``, ``placement``
+and ``routing`` passed on it; the trial before it (commit ``1624ec4``) failed ``drc`` on NW.b,
+five markers between pin buffers one site apart, which the slots of ``7e0382d`` clear.
+
+``signoff run signoff/manus_ra.toml --release`` on the clean-04 database, from the same clone,
+passed with nothing open (30 checks). It was started while the ``make signoff`` was in its
+sign-off, so the two shared the machine for 30 minutes. At a release of over 10,000 cells the
+tool leaves out the kit's extra rules, which the ``make signoff`` run checked::
+
+    PASS  drc          3 of 3 items passed, 468 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    SIGNOFF PASS manus_ra: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time (min)
+   * - synthesis to GDS (detailed route 15.6)
+     - 27.5
+   * - ECO (``flow/eco.tcl``), report and GDS
+     - 20.6
+   * - ``signoff run``, functional workload (DRC 31.7)
+     - 31.9
+   * - ``signoff run``, shift workload power and IR
+     - 4.1
+   * - shift simulation, four-state check, clock report, hold report, views with read-back
+     - 7.1
+
+Figures beside release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clean-02 (release 1.0)
+     - clean-04 (release 1.1)
+   * - Setup, ``func`` slow / typical / fast (ns)
+     - +0.159 / +0.847 / +1.081
+     - +0.243 / +0.908 / +1.121
+   * - Setup, ``shift`` and ``capture`` slow / typical / fast (ns)
+     - +0.650 / +1.064 / +1.298
+     - +0.752 / +1.125 / +1.338
+   * - Hold, ``func`` and ``capture`` slow / typical / fast (ns)
+     - +0.077 / +0.058 / +0.041
+     - +0.159 / +0.114 / +0.079
+   * - Hold, ``shift`` slow / typical / fast (ns)
+     - +0.328 / +0.217 / +0.107
+     - +0.419 / +0.203 / +0.079
+   * - Port register skew (ns)
+     - 0.306
+     - 0.295
+   * - Skew within ``clk_core``, slow / fast (ns, clock report)
+     - 0.549 / 0.265
+     - 0.501 / 0.248
+   * - Skew within shift groups 0 to 3, slow (ns)
+     - 0.179, 0.447, 0.160, 0.062
+     - 0.162, 0.467, 0.167, 0.070
+   * - Skew within shift groups 0 to 3, fast (ns)
+     - 0.095, 0.273, 0.084, 0.047
+     - 0.090, 0.273, 0.087, 0.054
+   * - Tool's ``clock_skew_ns`` (ns)
+     - 0.678
+     - 0.667
+   * - Hold buffers
+     - 1.72% (777 cells)
+     - 1.71% (785 cells)
+   * - Chains, shift simulation
+     - 16 of 16 pass, 366 or 367 flops
+     - 16 of 16 pass, 366 or 367 flops
+   * - Die, utilization
+     - 3,480 x 870 um (aspect 4.0), 52.78%
+     - 3,480 x 870 um (aspect 4.0), 53.28%
+   * - Cell area (um2), spare cells
+     - 736,429, none
+     - 750,940, of which 11,111 in 955 spare cells
+   * - Power and IR, functional
+     - 73.7 mW, 1.07% (12.9 mV), whole run
+     - 80.0 mW, 1.14% (13.7 mV), record stream
+   * - Power and IR, shift
+     - 24.6 mW, 0.40% (4.8 mV)
+     - 24.7 mW, 0.39% (4.6 mV)
+   * - Cells: synthesized / logic / placed
+     - 40,308 / 30,013 / 41,304
+     - 40,308 / 30,013 / 42,489 (955 spares)
+   * - DRC markers, LVS, antennas
+     - 0 (main rules), pass, pass
+     - 0 (main and extra rules), pass, pass
+   * - Coverage lines / branches; mutants full / control
+     - 98.9% / 98.4%; 26 of 30 / 19 of 20
+     - 98.9% / 98.4%; 26 of 30 / 19 of 20
+
+The five worst setup endpoints at the slow corner in ``func`` and their cause are given in the
+README (section Worst endpoints). No hold endpoint is under 50 ps at the fast corner in any mode
+(``make hold-report``: least +0.079 ns).
