@@ -172,7 +172,8 @@ Result stream
 -------------
 
 ``res_valid`` and ``res_data`` come from one register. Once ``res_valid`` is high the word
-stays unchanged until it is taken. Bits 31:30 give the type.
+stays unchanged until it is taken. While ``res_valid`` is low, ``res_data`` keeps the last word
+offered, or zero after a core reset. Bits 31:30 give the type.
 
 .. list-table:: Verdict word (type 01)
    :header-rows: 1
@@ -182,7 +183,9 @@ stays unchanged until it is taken. Bits 31:30 give the type.
      - Field
    * - 31:30
      - 2'b01
-   * - 29:20
+   * - 29
+     - ``PARITY`` from release 1.2, zero in releases 1.0 and 1.1
+   * - 28:20
      - zero
    * - 19:16
      - late-retired planes, plane ``p`` at bit ``16+p``
@@ -201,7 +204,9 @@ The two masks are disjoint.
      - Field
    * - 31:30
      - 2'b10
-   * - 29:28
+   * - 29
+     - ``PARITY`` from release 1.2, zero in releases 1.0 and 1.1
+   * - 28
      - zero
    * - 27:23
      - spare index within the group's pool
@@ -214,6 +219,13 @@ Verdicts leave in block order, one for every block, and spare words in assignmen
 interleaving of the two is free. Every verdict is offered at most 270 ``clk_core`` cycles after
 its ``last`` record enters the pin register (the cycle after the transfer), while ``res_ready``
 stays high.
+
+In release 1.2 ``PARITY`` is set so that the whole 32-bit word holds an even number of ones.
+Exactly one of bits 31:30 is set, so ``PARITY`` is the inverted XOR of the payload (bits 19:0 of
+a verdict word, 27:0 of a spare word). It is loaded with its word and held with it, so it
+changes only when a new word is offered and stays steady while ``res_valid`` is high and
+``res_ready`` low. Releases 1.0 and 1.1 send bit 29 as zero, and every other bit is the same in
+all three releases.
 
 APB
 ---

@@ -60,6 +60,15 @@ Every block is resolved in arrival order by these rules, which the reference mod
 Verdicts leave in block order and spare words in assignment order. How the two streams
 interleave is free. Stalls, back-pressure and cycle timing never change an outcome.
 
+Result parity
+~~~~~~~~~~~~~
+
+From release 1.2, bit 29 of every verdict and spare word is ``PARITY``, which gives the 32-bit
+word an even number of ones (Manus-RA interface note, section Result stream). The result
+register takes it from the parity of the word that it loads, verdict or spare, and holds it
+whenever it holds the word, including a load with nothing to send. It therefore changes only
+when a new word is offered. In releases 1.0 and 1.1 bit 29 reads 0.
+
 Units
 -----
 
