@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import sys
@@ -63,7 +64,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="JSON file whose 'spares' list names the spare cells that an ECO has wired in")
     args = parser.parse_args()
+
+    used = set()
+    if args.used:
+        try:
+            used = set(json.load(open(args.used))["spares"])
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            print(f"FAIL  no spare list in {args.used}: {error}")
+            return 1
 
     text = open(args.netlist).read()
     widths = {port: int(high) + 1 for _, high, port in SCAN_PORT.findall(text)}
@@ -80,8 +90,9 @@ def main():
             masters[name] = master
             inputs[name][pin] = net
     drivers = {net: name for name, net in outputs.items() if net}
-    # Spare flops stay off the chains.
-    scan_flops = {name for name, master in masters.items() if SCAN_FLOP.match(master) and not name.startswith("spare_")}
+    # Free spare flops stay off the chains, and a spare flop that an ECO has wired in joins one.
+    scan_flops = {name for name, master in masters.items()
+                  if SCAN_FLOP.match(master) and (not name.startswith("spare_") or name in used)}
 
     # CHAINS
     failures = []
@@ -109,7 +120,7 @@ def main():
             failures.append(f"chain {index}: APB flops outside shift group 1")
         group = min(core_groups) if core_groups else -1
         chains.append((index, group, order))
-    spares_on_chains = sorted(name for name in seen if name.startswith("spare_"))
+    spares_on_chains = sorted(name for name in seen if name.startswith("spare_") and name not in used)
     if spares_on_chains:
         failures.append(f"{len(spares_on_chains)} spare flops on chains, such as {spares_on_chains[0]}")
     missing = sorted(scan_flops - set(seen))

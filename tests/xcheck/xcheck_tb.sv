@@ -62,9 +62,14 @@ module xcheck_tb;
   // Checking starts once both resets have been asserted and runs to the end,
   // through later resets of either domain alone.
   logic checking = 1'b0;
-  int   unknown [4];
-  int   samples [4];
-  string names [4] = '{"rec_ready", "res_valid", "apb_pready", "apb_pslverr"};
+  int   unknown [5];
+  int   samples [5];
+  string names [5] = '{"rec_ready", "res_valid", "apb_pready", "apb_pslverr", "res_data"};
+`ifdef NETLIST
+  localparam int CHECKS = 5;
+`else
+  localparam int CHECKS = 4;
+`endif
 
   always @(negedge clk_core) begin
     if (checking) begin
@@ -74,6 +79,23 @@ module xcheck_tb;
       if ($isunknown(res_valid)) unknown[1]++;
     end
   end
+
+  // RESULT WORD ON NETLISTS
+  // A netlist also holds every result bit to the check, because a metal change can leave a
+  // bit without its reset or its driver.
+  logic [31:0] unknown_bits = '0;
+
+`ifdef NETLIST
+  always @(negedge clk_core) begin
+    if (checking) begin
+      samples[4]++;
+      if ($isunknown(res_data)) unknown[4]++;
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        if ($isunknown(res_data[bit_index])) unknown_bits[bit_index] = 1'b1;
+      end
+    end
+  end
+`endif
 
   int   accepted = 0;
   int   results = 0;
@@ -142,6 +164,14 @@ module xcheck_tb;
     send_record(2'd0, block + 12'd1, 11'd0, 16'd0, 1'b1);
   endtask
 
+  function automatic string bit_list(input logic [31:0] bits);
+    string text = ", bits";
+    for (int bit_index = 31; bit_index >= 0; bit_index--) begin
+      if (bits[bit_index]) text = $sformatf("%s %0d", text, bit_index);
+    end
+    return text;
+  endfunction
+
   initial begin
     int passed;
     int failed;
@@ -184,13 +214,15 @@ module xcheck_tb;
     $display("traffic: %0d records accepted, %0d result words", accepted, results);
     passed = 0;
     failed = 0;
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < CHECKS; index++) begin
       if (unknown[index] == 0 && samples[index] > 0) begin
         passed++;
         $display("%-12s pass  known in %0d samples", names[index], samples[index]);
       end else begin
+        string bits = "";
+        if (index == 4) bits = bit_list(unknown_bits);
         failed++;
-        $display("%-12s FAIL  unknown in %0d of %0d samples", names[index], unknown[index], samples[index]);
+        $display("%-12s FAIL  unknown in %0d of %0d samples%s", names[index], unknown[index], samples[index], bits);
       end
     end
     $display("%0d passed, %0d failed", passed, failed);
