@@ -8,7 +8,7 @@ PARITY_TREE ?= partner
 PARITY_TAP_POINT ?= first
 PARITY_ROUNDS ?= 6
 
-.PHONY: parity parity-synth parity-timing parity-checks
+.PHONY: parity parity-synth parity-timing parity-checks parity-image
 
 # SYNTHESIS OF THE PATCHED RTL
 # The flow's own synthesis of the release 1.2 RTL is files.synth of the parity sign-off. Scan is
@@ -85,3 +85,11 @@ parity-checks: $(PARITY_RESULTS)/6_final.odb $(PARITY_RTL_DIR)/rtl.stamp
 	$(PYTHON) tests/xcheck/xcheck.py --netlist $(PARITY_RESULTS)/6_final.v --work $(BUILD)/parity/xcheck_netlist || status=1; \
 	$(MAKE) --no-print-directory parity-timing || status=1; \
 	exit $$status
+
+# PICTURE OF THE ECO
+# The used spares and the patch's wires over the release 1.1 cells. Qt fonts need klayout -z.
+parity-image: $(PARITY_RESULTS)/6_final.odb
+	IMAGE_DEF=$(PARITY_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_BUILD)/parity.png IMAGE_WIDTH=1600 \
+	  IMAGE_PLAN=$(PARITY_RESULTS)/plan.json IMAGE_RELEASED=$(PARITY_RESULTS)/released.txt \
+	  IMAGE_LEFS="$(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(wildcard $(SRAM_LEF_DIR)/RM_IHPSG13_*P_*_c2_bm_bist.lef)" \
+	  QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r eco/parity_image.py
