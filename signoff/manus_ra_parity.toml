@@ -28,4 +28,5 @@ reason = "bit 28 is zero in both result words (Manus-RA interface note, result w
 start = "build/flow/results/ihp-sg13g2/manus_ra/eco/6_final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-reason = "release 1.2 is a metal-only change on the release 1.1 layout, made with its spare cells"
+except = ["spare_result_out_flop_0"]
+reason = "the parity flop is a spare scan flop of the result_out island, and its clock pin leaves its tie for a clk_core leaf of shift group 1, so the tree gains one sink"
