@@ -7,13 +7,13 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--nets", required=True)
 parser.add_argument("--report", required=True)
-parser.add_argument("--release", required=True)
+parser.add_argument("--repair", required=True)
 args = parser.parse_args()
 
 # ROUTED DESIGN RULES AROUND THE PATCH
 # The router does not hold regular wires to every rule against special wiring, so the spliced
 # database is checked again with every net regular, over the box of the routed nets' cells and a
-# margin for detours.
+# margin for detours. The nets in its markers are then routed again, alone.
 tech = Tech()
 design = Design(tech)
 design.readDb(args.odb)
@@ -47,17 +47,15 @@ print(f"markers: {count} in {area[0] / units:.0f} {area[1] / units:.0f} {area[2]
 if count == 0:
     sys.exit(0)
 
-# The held nets named in the markers are released for the next route.
-routed = {line.strip() for line in open(args.nets) if line.strip()}
+# Every net named in the markers is routed again on the spliced DEF, with all others held.
 named = set()
 with open(args.report) as report:
     for line in report:
         if line.strip().startswith("srcs:"):
             named |= {item.split(":", 1)[1] for item in line.split()[1:] if item.startswith("net:")}
-held = sorted(named - routed)
-if not held:
-    sys.exit(f"FAIL  {count} markers between routed nets only, see {args.report}")
-with open(args.release, "a") as out:
-    out.write("".join(f"{name}\n" for name in held))
-print(f"released {len(held)} held nets for the next route: {' '.join(held)}")
+if not named:
+    sys.exit(f"FAIL  {count} markers name no net, see {args.report}")
+with open(args.repair, "w") as out:
+    out.write("".join(f"{name}\n" for name in sorted(named)))
+print(f"nets to route again: {len(named)}: {' '.join(sorted(named))}")
 sys.exit(3)

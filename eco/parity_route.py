@@ -16,10 +16,13 @@ parser.add_argument("--threads", type=int, default=8)
 parser.add_argument("--top-layer", default="Metal4")
 parser.add_argument("--end-iteration", type=int, default=20)
 parser.add_argument("--release", required=True)
+parser.add_argument("--nets", help="route these nets in place of the plan's, on a spliced DEF")
 args = parser.parse_args()
 
 plan = json.load(open(args.plan))
 changed = set(plan["changed_nets"])
+if args.nets:
+    changed = {line.strip() for line in open(args.nets) if line.strip()}
 released = []
 if os.path.exists(args.release):
     released = [line.strip() for line in open(args.release) if line.strip()]
@@ -70,6 +73,10 @@ def shape_layers(shapes):
 
 held = {}
 held_layers = {}
+for name in changed:
+    net = scratch.findNet(name)
+    if net is not None and net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
 for net in scratch.getNets():
     if net.getName() in changed or net.isSpecial():
         continue
