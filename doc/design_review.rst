@@ -330,3 +330,50 @@ every fix below.
        (``flow/liberty_supply.py``).
      - the views' read-back of ``make views``, which fails on a model without them, run
        clean-04
+
+Release 1.2 review: result parity as a metal-only change
+--------------------------------------------------------
+
+The plan for release 1.2 was read against the requirements and the release 1.1 documents, RTL
+and sign-off configuration, and cases were worked through the change. Three faults were shown.
+The release 1.2 runs are recorded in ``runs/parity.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Every D net of the result register is ``load ? next : Q`` with the hold term behind
+       ``res_ready``, which arrives 3.8 ns after the clock. A tree of 29 XOR stages on those
+       nets takes 3.7 to 4.2 ns at the slow corner before any of the release 1.1 logic, and no
+       cell can be resized.
+     - high
+     - The taps are the loaded word ahead of the hold select, found by evaluating each D cone
+       with the hold term at 0, and the tree ends in a spare ``mux2`` on the hold term with the
+       flop's Q on its hold input. The RTL takes the same form. The fix does not close timing:
+       the loaded word itself reaches the taps 5.1 to 6.4 ns after the clock, and three choices
+       of taps and tree missed setup by 2.9 to 3.8 ns, so release 1.2 is not metal-only at
+       120 MHz.
+     - the ECO's timing at every corner (runs parity-01 to parity-03), the equivalence check of
+       its sign-off (passed), ``signoff/pending``
+   * - 2
+     - ``res_data[29]`` is constant in release 1.1 and has no port buffer. Driven from the
+       flop's Q, it fails the electrical check and loads Q with the pin wire and the next chain
+       flop.
+     - medium
+     - A spare ``buf_2`` of the ``result_out`` island drives the pin, and the tie that drove it
+       is cut from the pin net.
+     - the electrical check of the ECO's sign-off (passed)
+   * - 3
+     - A per-group scan enable does not exist. The only per-group signal is the shift-phase
+       enable, which is high outside shift, so a flop with ``SCE`` on it loads its chain
+       neighbour in functional mode.
+     - high
+     - ``SCE`` joins a net of the ``scan_en`` tree, like every chain flop.
+     - the equivalence check of the ECO's sign-off (passed), the shift simulation of the ECO's
+       netlist (16 of 16 chains)

@@ -189,3 +189,54 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - 0 (extra rules included)
      - 750,940
      - ``clean.rst``
+   * - parity-01
+     - 8f33f96 (``--tree partner``)
+     - parity ECO routed with held nets; timed on its extraction
+     - -2.901 (parity flop)
+     - -2.901
+     - not timed
+     - 0
+     - not checked
+     - 750,940
+     - ``parity.rst``
+   * - parity-02
+     - 8f33f96 (``--tree huffman``)
+     - the same
+     - -3.172 (parity flop)
+     - -3.172
+     - not timed
+     - 0
+     - not checked
+     - 750,940
+     - ``parity.rst``
+   * - parity-03
+     - 8f33f96 (``--tap-point ahead-of-buffers``)
+     - the same
+     - -3.800 (parity flop)
+     - -3.800
+     - not timed
+     - 0
+     - not checked
+     - 750,940
+     - ``parity.rst``
+   * - parity-04
+     - 8f33f96 (``--tap-point below-metal5``)
+     - parity ECO to GDS, full sign-off of ``manus_ra_parity``: SIGNOFF FAIL
+     - -3.324 (sign-off)
+     - -6.55
+     - +0.079 (fast)
+     - 0
+     - 17 (M2.b), 19 router markers
+     - 750,940
+     - ``parity.rst``
+   * - clean-05
+     - 8f33f96 to f2a0cf4
+     - ``make signoff`` from a clean checkout; release 1.1 SIGNOFF PASS on both workloads;
+       release 1.2 stage rerun at f2a0cf4
+     - +0.243 (sign-off, release 1.1)
+     - 0
+     - +0.079 (fast)
+     - 0
+     - 0 (extra rules included)
+     - 750,940
+     - ``clean.rst``

@@ -378,3 +378,40 @@ Figures beside release 1.0:
 The five worst setup endpoints at the slow corner in ``func`` and their cause are given in the
 README (section Worst endpoints). No hold endpoint is under 50 ps at the fast corner in any mode
 (``make hold-report``: least +0.079 ns).
+
+clean-05 (commits 8f33f96 to f2a0cf4): release 1.1 rebuilt, release 1.2 ECO
+------------------------------------------------------------------------------
+
+Clean-05 cloned commit ``8f33f96`` beside the working tree and ran ``make signoff JOBS=8
+NUM_CORES=8``, which builds release 1.1, then signs it off while it builds and signs off the
+release 1.2 ECO. While release 1.1 was being built, the clone was fast-forwarded to
+``8787f62`` and then ``d922327``, which change only ``eco/``, ``signoff/manus_ra_parity.toml``
+and ``signoff/pending``, none of which the release 1.1 build or its sign-off reads.
+
+Release 1.1 rebuilt to the same figures as clean-04 and was signed off again, with the
+sign-off settings now split between ``signoff/manus_ra.toml`` and
+``signoff/manus_ra.common.toml``::
+
+    ECO: 0 SRAM pins over 95% of their limits after routing round 1
+    worst slack max 0.243
+    worst slack min 0.079
+    ...
+    PASS  drc          3 of 3 items passed, 2128 s
+    PASS  record       35 of 35 items passed, 0 s
+    SIGNOFF PASS manus_ra: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  power        5 of 5 items passed, 121 s
+    PASS  ir           2 of 2 items passed, 231 s
+
+The shift simulation passed 16 of 16 chains, the four-state check 4 of 4, and the clock
+report, the hold report (worst fast-corner hold endpoint +0.079 ns) and the views' read-back
+passed. Setup +0.243 ns, hold +0.079 ns, 80.0 mW, IR 1.14% and shift IR 0.39% at 24.7 mW equal
+clean-04's.
+
+The release 1.2 stage of this first build routed the patch, checked it with the router's checker
+and released the held nets named in its markers for a new route of the whole patch, as the
+sign-off of the dev build (parity-04) had shown 18 spacing markers and a short that the scratch
+route had not seen. Each new route brought new markers (19, then 21 after 42 nets were
+released), so the stage was stopped after 40 minutes. The ``make signoff`` therefore ended with
+exit status 2 after 92 minutes, with release 1.1 signed off. Commit ``f2a0cf4`` routes only the
+nets of the checker's markers on the spliced DEF, and the same clone ran
+``make signoff-parity JOBS=8 NUM_CORES=8`` at that commit on the same build.

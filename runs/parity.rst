@@ -1,0 +1,117 @@
+Parity ECO runs: release 1.2 on the release 1.1 layout
+======================================================
+
+Release 1.2 adds ``PARITY`` (bit 29 of both result words) with spare cells only, on the final
+database of release 1.1 as ``make`` rebuilds it (commit 7e0382d's flow, rebuilt in this session
+with the same figures as clean-04: setup +0.243 ns at ``u_block.table_capture[14]``). The ECO is
+``make parity`` (``eco/layout.mk``). Timing in this record is the slow corner in ``func`` with
+5% derates, read with ``eco/parity_timing.tcl`` on the ECO's own extraction. It gives the same
++0.243 ns as sign-off on the release 1.1 database.
+
+Taps on the release 1.1 database
+--------------------------------
+
+``eco/parity_patch.py`` finds the hold term by evaluating every D cone of the result register
+with the Liberty functions. The root of ``res_ready``'s cone that gives D = Q at 1 and frees D of
+Q at 0 is ``_06140_`` (an ``o21ai``). The net that zeroes bits 27:20 when it is 1 is the word
+select ``net18661`` (verdict ready). With the hold term at 0, each of bits 19:0 is one net (or
+the NAND of two, bit 11), and each of bits 27:20 is one or two nets gated by the word select.
+The high bits' parity is therefore masked by a ``nor2`` on the word select before it joins the
+rest. The timing of the taps on the release 1.1 database, before any spare was chosen:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - clock arrival at the result register (mean)
+     - 3.08 ns
+   * - taps of bits 19:0 (loaded word, after the word select)
+     - 8.02 to 9.49 ns, that is 4.9 to 6.4 ns after the clock
+   * - taps of bits 27:20 (spare word only)
+     - 6.69 to 8.24 ns
+   * - required at the parity flop's D
+     - 10.65 ns
+
+The late bits come from the spare queue's 32 to 1 read mux. Its select is decoded from
+``spare_head`` and fanned out through chains of up to eight ``buf_1`` from placement repair, which
+take it from 4.1 to 7.6 ns, and a ``buf_1`` then drives each bit's 150 fF wire to the result
+register (0.8 ns). For a tree of two-input XOR gates with 0.30 ns a stage, no wire, and the hold
+mux at 0.30 ns, the best tree for these arrivals (combining the two earliest inputs each time)
+ends at -0.04 ns. Each real stage between islands 100 to 300 um apart took 0.3 to 1.3 ns. Taps
+ahead of the word select were tried as well: synthesis merged the select into the verdict and
+spare muxes of every bit but bit 11, so no bit but that one separates into two taps.
+
+Three choices of taps and tree
+------------------------------
+
+Each attempt was routed with every other net held and timed on its extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Taps
+     - Tree
+     - Depth
+     - Setup at the parity flop (ns)
+     - Worst path
+   * - parity-01
+     - first nets ahead of the hold select
+     - earliest node paired with the partner and unit that give the earliest output
+     - 7
+     - -2.901
+     - ``spare_head[0]`` to ``_53134_`` (9.23 ns), then ``xnor2`` 0.72, ``o21ai`` on 85 fF 1.29,
+       ``xor2`` on 70 fF 0.85 ns
+   * - parity-02
+     - as parity-01
+     - the two earliest nodes always paired (Huffman order)
+     - 7
+     - -3.172
+     - ``spare_head[0]`` to ``_53891_`` (8.99 ns), then an ``xnor2`` on 91 fF 1.28 ns at the
+       top of the tree
+   * - parity-03
+     - each tap taken ahead of its buffers
+     - as parity-01
+     - 9
+     - -3.800
+     - the tap ``_34525_`` (a ``nor4``) took 96 fF of new wire and 2.11 ns
+
+Parity-03 also shows the hazard of deeper taps: an internal gate of the release 1.1 logic
+that gains a long wire slows its own path. A fourth build, with taps that stay below Metal5
+(parity-04), gave -3.324 ns and broke four ``u_egress.spare_index`` endpoints by up to
+-0.160 ns through the extra load on the word select. All four miss by far more than any
+placement of the spares can recover, so release 1.2 is not metal-only at 120 MHz, and the
+three setup items of ``manus_ra_parity`` stand in ``signoff/pending``. The function and the
+clock are kept. ``make parity`` builds the parity-01 choice, which misses least.
+
+Routing with held nets
+----------------------
+
+The patch's nets (every net whose pins changed, 114 to 116 of them) lose their wires and are
+routed in a scratch session read from the DEF, where every other net is turned into special
+wiring shape for shape (``eco/parity_route.py``), on Metal2 to Metal4. Two kinds of marker were
+met, and both are handled by releasing the held nets that they name, which are then routed
+with the patch:
+
+* Pins of the patch whose access was covered by a held wire left shorts that the router could
+  not mend (18 to 21 markers in the first route of every attempt, 12 to 15 nets released over
+  three to four routes).
+* The router holds regular wires to fewer rules against special wiring. The sign-off of
+  parity-04 found 18 Metal2 spacing markers and one short (``net18255`` against the tap
+  ``net18497`` at ``_40003_``), which the scratch route had not reported, and the same short in
+  LVS. ``eco/parity_check.py`` now reads the spliced database back with every net regular, runs
+  the router's checker around the patch, and releases the held nets in its markers for another
+  route.
+
+Four of the patch's nets (taps on bits 11, 21, 24 and 26) and one released net had Metal5 wires
+in release 1.1, so Metal5 and Via4 change. The parity-04 sign-off also showed two antenna
+violations on long Metal3 runs of rerouted nets (ratios 290 and 213 against 200), which the
+jumper repair of the global router did not see in trials. They are judged by sign-off.
+
+Not checked
+-----------
+
+* The attempts' timing is ours (``eco/parity_timing.tcl``), not sign-off's. Sign-off of
+  parity-04 read -3.324 ns, equal to ours.
+* No attempt moved the parity flop, which the plan places in the ``result_out`` island.
