@@ -92,7 +92,7 @@ parity-timing: $(PARITY_RESULTS)/6_final.odb
 	  MANUS_PROJECT=$(CURDIR) MANUS_DB=$< MANUS_CORNER=$${run#*:} MANUS_MODE=$${run%:*} MANUS_OUT=$(PARITY_RESULTS) \
 	    MANUS_FLOP=$$($(PYTHON) -c 'import json,sys; print(json.load(open(sys.argv[1]))["flop"])' $(PARITY_RESULTS)/plan.json) \
 	    openroad -no_init -exit eco/parity_timing.tcl > $(PARITY_LOGS)/timing_$${run/:/_}.log 2>&1 || status=1; \
-	  grep -E '^worst|slack \(' $(PARITY_LOGS)/timing_$${run/:/_}.log | sed "s/^/$$run: /"; \
+	  grep -E '^worst slack|slack \(' $(PARITY_LOGS)/timing_$${run/:/_}.log | sed "s/^/$$run: /"; \
 	done; \
 	exit $$status
 

@@ -43,7 +43,8 @@ set_propagated_clock [all_clocks]
 set_timing_derate -late 1.05
 set_timing_derate -early 0.95
 set flop [get_cells $::env(MANUS_FLOP)]
-puts "worst setup [format %.3f [sta::worst_slack_cmd max]] ns, worst hold [format %.3f [sta::worst_slack_cmd min]] ns"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 report_checks -path_delay max -to [get_pins -of_objects $flop -filter "direction == input"] -format full_clock_expanded \
   -fields {fanout cap slew} -digits 3
 report_checks -path_delay min -to [get_pins -of_objects $flop -filter "direction == input"] -digits 3
