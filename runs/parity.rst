@@ -100,14 +100,19 @@ with the patch:
 * The router holds regular wires to fewer rules against special wiring. The sign-off of
   parity-04 found 18 Metal2 spacing markers and one short (``net18255`` against the tap
   ``net18497`` at ``_40003_``), which the scratch route had not reported, and the same short in
-  LVS. ``eco/parity_check.py`` now reads the spliced database back with every net regular, runs
-  the router's checker around the patch, and releases the held nets in its markers for another
-  route.
+  LVS. ``eco/parity_check.py`` now reads the spliced database back with every net regular and
+  runs the router's checker around the patch. Releasing the held nets in its markers for a new
+  route of the whole patch did not converge (19, then 21 markers in the first clean-05 build),
+  so the nets in the markers are now routed again alone on the spliced DEF, with every other net
+  held. In clean-05 that took three passes: 19 markers, then 1, then none.
 
-Four of the patch's nets (taps on bits 11, 21, 24 and 26) and one released net had Metal5 wires
-in release 1.1, so Metal5 and Via4 change. The parity-04 sign-off also showed two antenna
-violations on long Metal3 runs of rerouted nets (ratios 290 and 213 against 200), which the
-jumper repair of the global router did not see in trials. They are judged by sign-off.
+In parity-04 four of the patch's nets (taps on bits 11, 21, 24 and 26) and one released net had
+Metal5 wires in release 1.1, and in clean-05 seven (six taps and the word select) and one
+released net, so Metal5 and Via4 change. The parity-04 sign-off also showed two antenna
+violations on long Metal3 runs of rerouted nets (ratios 290 and 213 against 200). A trial of
+the global router's jumper repair (``repair_antennas -jumper_only``) in the scratch session, with
+margins of 10 and 80% and with Metal5 open, found none of them, and they stayed after detailed
+routing, so the step was not kept.
 
 Not checked
 -----------
@@ -115,3 +120,60 @@ Not checked
 * The attempts' timing is ours (``eco/parity_timing.tcl``), not sign-off's. Sign-off of
   parity-04 read -3.324 ns, equal to ours.
 * No attempt moved the parity flop, which the plan places in the ``result_out`` island.
+
+clean-05: the ECO of the release 1.2 build
+------------------------------------------
+
+``make signoff-parity JOBS=8 NUM_CORES=8`` at commit ``f2a0cf4``, on the clean-05 build of
+release 1.1, took the parity-01 choice of taps and tree (``--tree partner``, first taps). The
+tree came out one level deeper than in parity-01 (8), since the last unit of each tree is now
+chosen with the polarity that the root needs. The patch used 45 spares of 9 islands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - ``xnor2``, ``xor2``
+     - 10, 7
+   * - ``oai21`` with ``nand2``, ``aoi21`` with ``nor2`` (XNOR and XOR)
+     - 6 and 6, 4 and 4
+   * - ``nand2`` and ``or2`` for two-tap bits, ``nor2`` for the word-select mask
+     - 3 and 1, 1
+   * - ``mux2`` (hold), ``sdfrbpq_1`` (parity flop), ``buf_2`` (pin)
+     - 1, 1, 1
+
+By island: ``result_out`` 15, ``x06_y0`` 6, ``x06_y1`` 6, ``x04_y1`` 5, ``x05_y1`` 5,
+``result_queue`` 3, ``x03_y1`` 3, ``x04_y2`` 1, ``x05_y2`` 1. The flop's ``CLK`` went to
+``clknet_leaf_158_core_clock_g1_regs`` (4 loads before, arrival 3.086 ns against the result
+register's mean of 3.076 ns), ``RESET_B`` to ``net20375`` and ``SCE`` to ``net23163``, and the
+flop sits in chain 4 between ``u_egress.verdict_retired[7]`` and ``u_count_lane0.reached[5]``.
+The tie ``_68481__2`` that drove ``res_data[29]`` lost its pin net. Routing took 114 nets of the
+patch, 18 released held nets and 32 nets of the checker's markers, all on Metal2 to Metal4::
+
+    markers: 19 in 586 -29 2017 698 um
+    nets to route again: ...
+    markers: 1 in 586 -29 2017 698 um
+    nets to route again: 2: _05631_ _06547_
+    markers: 0 in 586 -29 2017 698 um
+
+Sign-off of ``manus_ra_parity`` on that database::
+
+    FAIL  antenna      0 of 1 items passed, 55 s
+    PASS  equiv        6 of 6 items passed, 125 s
+    PASS  frozen       10 of 10 items passed, 147 s
+    FAIL  electrical   19 of 28 items passed, 174 s
+            fail fanout/func/slow_1p08V_125C: 1 pins over; worst place18268/X 9 (at most 8)
+    OPEN  slack        54 of 57 items passed, 175 s
+            fail setup/func/slow_1p08V_125C: -3.1275 ns (at least 0), u_egress.spare_head[0]$_DFFE_PN0P_/Q to spare_result_out_flop_0/D
+    PASS  routing      6 of 6 items passed, 350 s
+    PASS  gatesim      24 of 24 items passed, 529 s
+    PASS  lvs          12 of 12 items passed, 561 s
+
+The fanout miss is the tap of bit 23 (``net18251``), which had 8 loads in release 1.1; the patch
+does not yet check its taps against the fanout limit. Parity-04 took that tap ahead of its
+buffer and had no such miss. The project's own checks on the ECO database passed: shift
+simulation 16 of 16 chains (chain 4 with 367 flops), the four-state check on the patched RTL
+(4 of 4) and on the ECO netlist (5 of 5, every ``res_data`` bit known after each reset), the
+clock report (``clk_core`` 0.504 ns slow, group 1 0.470 ns), the hold report (no endpoint under
+50 ps) and the views' read-back, with the inventory marking the 45 spares ``used``.

@@ -11,13 +11,23 @@ staggered-shift scan.
 
 ![Floorplan of release 1.1: SRAM macros, pin groups, placed cells and the spare islands (orange squares on the grid, magenta diamonds for the hot islands), run clean-04](runs/floorplan.png)
 
+**Release 1.2 (result parity as a metal-only ECO) is commit 7389b8a. It is not signed off, and
+is blocked.** The
+function is built and verified, but no choice of taps and tree made of the release 1.1 spares
+meets setup at 120 MHz: three attempts missed by 2.9 to 3.8 ns at the slow corner
+(`runs/parity.rst`). Its ECO database was built and signed off by run
+clean-05 at commit f2a0cf4 (`runs/clean.rst`, `runs/parity.rst`); the state of release 1.2 is
+described in its section below.
+
 **Release 1.1 is commit 7e0382d, and the design is signed off.** One `make signoff` from a
 clean checkout of that commit (run clean-04, `runs/clean.rst`) gives SIGNOFF PASS on the
 functional workload (every check, the kit's extra DRC rules included) and on the shift workload
 (power and IR), and the project's own checks pass on the same database: shift simulation,
 four-state reset check, clock report, hold report and the views' read-back.
-`signoff run signoff/manus_ra.toml --release` also passes on that database. `signoff/pending`
-is empty. Later commits change documents and run records only.
+`signoff run signoff/manus_ra.toml --release` also passes on that database. Later commits
+rebuild the same release 1.1 database (run clean-05), and `make signoff` at those commits signs
+it off again beside the release 1.2 ECO. It is rebuilt from a clean checkout of 7e0382d with
+`make signoff` (build/ empty or linked to an empty cache folder, `JOBS=8 NUM_CORES=8`).
 
 **Release 1.0 is commit b889090**, signed off by run clean-02 in the same way. It is rebuilt
 from a clean checkout of that commit with `make signoff` (build/ empty or linked to an empty
@@ -25,6 +35,74 @@ cache folder, `JOBS=8 NUM_CORES=8`), as clean-02 did.
 
 **RTL freeze:** the RTL of commit e9d6bf4 is frozen. Release 1.1 changes no RTL. Later RTL
 changes need a reason from a report, a review or a failing test.
+
+## Release 1.2
+
+Release 1.2 gives both result words an even-parity bit, `PARITY` at bit 29 (interface note,
+section Result stream), as a change to the metal layers alone on the release 1.1 layout. It is
+not signed off: the parity path misses setup at the slow corner by about 3 ns, and the change is
+not metal-only at 120 MHz. The function, the clock and every other target are kept.
+
+- **Function.** The RTL, model and testbench changes are patches in `eco/` that `make` applies
+  to copies under `build/parity/src` (`make parity-src`); release 1.1's files are unchanged.
+  The result register loads bit 29 with the parity of the word that it loads and holds it
+  otherwise, the form that the gate patch takes. The patched testbench checks `PARITY` on every
+  word of every run, against the model and by the parity rule. CI runs the patched design's
+  lock, design, bench, mutants and coverage beside the base ones.
+- **Gate patch.** `make parity` copies the release 1.1 final database and finds by query the
+  hold term, the word select and the loaded word's taps (by evaluating the result register's D
+  cones), the `res_data[29]` tie, and spares by name rule, kind and distance
+  (`eco/parity_patch.py`). The patch uses 45 spares of 9 islands within 300 um of the result
+  register: an XOR tree of 27 units, a `nor2` that masks the spare word's high bits with the
+  word select, a `mux2` on the hold term, the `result_out` island's scan flop and a `buf_2` that
+  drives the pin. The flop's `CLK` joins a `clk_core` leaf of shift group 1 with 4 loads, chosen
+  for an arrival 10 ps from the result register's, `RESET_B` the result register's reset net,
+  `SCE` a `scan_en` net, and the flop sits in chain 4 between two adjacent flops of group 1,
+  which grows from 366 to 367 flops. No cell is added, removed, moved or resized.
+- **Routing.** Only the patch's nets are routed, in a scratch session where every other net is
+  special wiring, and spliced into the DEF (`eco/parity_route.py`). Held nets that block a pin,
+  or that the router's checker names once every net is regular again (`eco/parity_check.py`),
+  are released or routed again: in clean-05, 114 nets of the patch, 18 released held nets and 32 nets named by the checker's markers.
+- **Masks.** Metal1 to Metal5 and Via1 to Via4 change, against the target of Metal1 to Metal4 and
+  Via1 to Via3: seven of the patch's nets (six taps and the word select) and one released net had Metal5
+  wires in release 1.1 and are routed below it. TopMetal1 and TopVia1 and every base layer are unchanged (`frozen` check).
+- **Sign-off.** `signoff/manus_ra_parity.toml` includes the same locked limits, with a `[frozen]`
+  table against the release 1.1 final database (base layers, placement, pins, pin order,
+  outline, ports and clock tree, with the parity flop excepted, and TopMetal1 and TopVia1).
+  `files.synth` is the flow's synthesis of the patched RTL (`make parity-synth`), with scan
+  inserted at layout as in release 1.1.
+
+| Figure | Release 1.2 (clean-05) | Release 1.1 (clean-05) |
+|---|---|---|
+| Setup, `func`, slow corner with 5% OCV | -3.127 ns at the parity flop; +0.243 ns at every other endpoint | +0.243 ns |
+| Setup, `shift` and `capture`, slow | -1.511 ns at the parity flop | +0.752 ns |
+| Parity flop: hold at the fast corner, `res_data[29]` port budget (slow) | +0.212 ns; +3.251 ns | (constant pin) |
+| Skew within `clk_core`, slow and fast | 0.504 ns, 0.248 ns | 0.501 ns, 0.248 ns |
+| Skew within shift group 1 (the parity flop's), slow | 0.470 ns | 0.467 ns |
+| Hold, `shift`, slow (hold report) | +0.418 ns, no endpoint under 50 ps | +0.419 ns |
+| Scan | chain 4 has 367 flops with the parity flop; shift simulation passes 16 of 16 | 16 chains of 366 or 367 flops; 16 of 16 |
+| Cells | none added, removed, moved or resized (`frozen`: 10 of 10 items) | 42,489 placed |
+| Function | gate simulation of the patched testbench on the ECO netlist passes (24 of 24); `equiv` and `rtl` pass against the patched RTL; four-state check on the ECO netlist 5 of 5 (`res_data[29]` known after each reset) | the same checks on release 1.1 |
+| Electrical | fanout 9 on `place18268/X`, the tap of bit 23 (limit 8) | pass |
+| Antennas | three rerouted nets at ratios 209 to 290 (limit 200) | pass, 80 diodes |
+| Routing, LVS | pass | pass |
+
+The five worst setup endpoints at the slow corner in `func` are the parity flop's D (-3.127 ns,
+from `u_egress.spare_head[0]` through the spare queue's read mux, the loaded word and an XOR tree
+of depth 8) and `u_block.table_capture[14]`, `[29]`, `[23]` and `[25]` (+0.243 to +0.283 ns,
+from `u_badblock`'s SRAM read, as in release 1.1). The tool's `clock_skew_ns` (0.668 ns in
+both releases) is the spread of all `test_clk` sinks at the slow corner in `shift` and
+`capture`, from `u_block.clear_count[2]` (2.947 ns) to the ungated shift-phase counter
+`u_shift_phase.phase[1]` (3.615 ns); it spans the four groups and the counter, so it is not the
+skew within a group.
+
+`signoff run signoff/manus_ra_parity.toml --release` fails, since the three setup items are open
+in `signoff/pending`. Hand-off views of release 1.2 come from `make parity-checks` (GDS, LEF,
+Liberty, netlist, SPEF, SDC, chain description, and the spare inventory with the used spares
+marked `used`) in `build/parity/views`. The layout picture of the ECO (`runs/parity.png`, from
+`make parity-image`) shows the used spares and the patch's wires over the release 1.1 cells.
+
+![Release 1.2 ECO: used spares (red) and the patch's wires over the release 1.1 cells, run clean-05](runs/parity.png)
 
 ## Release 1.1
 
@@ -165,7 +243,8 @@ traced.
 | `tests/` | bench cases, the shift simulation, the four-state check and the views' read-back |
 | `constraints/` | SDC for the modes `func`, `shift`, `capture` and the flow's own |
 | `flow/` | ORFS settings by stage, Tcl hooks, floorplan, power grid, ECO and view scripts, reports |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `eco/` | release 1.2: patches of the RTL, model and testbench, the patched design's `design.json`, and the metal-only ECO scripts with their make fragments |
+| `signoff/` | sign-off configurations of releases 1.1 (`manus_ra.toml`) and 1.2 (`manus_ra_parity.toml`), their shared settings, the specification's locked limits and the open items |
 | `doc/` | specification, interface, integration notes, microarchitecture, review table, IR and shift-hold note, clock report |
 | `runs/` | run table, run records, recorded sign-off figures and the layout pictures |
 
@@ -182,10 +261,12 @@ and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 make test
 ```
 
-This is what CI runs (`.ci/run`): the model's unit tests, a check that `tests/cases/` equals
-what the model generates, the four-state check, `signoff run signoff/manus_ra.toml --only
-lock,design,bench,mutants,coverage`, synthesis, floorplan and placement, the floorplan check, the
-shift simulation on the placed netlist, and `signoff run --early` on the placed database. Build
+This is what CI runs (`.ci/run`): the model's unit tests on the release 1.1 and the patched
+release 1.2 model, a check that `tests/cases/` equals what the model generates, the four-state
+check, `signoff run --only lock,design,bench,mutants,coverage` of both `signoff/manus_ra.toml`
+and `signoff/manus_ra_parity.toml`, synthesis, floorplan and placement, the floorplan check, the
+shift simulation on the placed netlist, and `signoff run --early` on the placed database
+(24 minutes at d922327, on a machine that was running a clean run beside it). Build
 results go to `build/`, which may be a link to a cache folder.
 
 Other targets: `make bench` (all testbench runs), `make synth`, `make floorplan`, `make place`,
@@ -195,13 +276,38 @@ final netlist), `make xcheck` (four-state reset check), `make clock-report` (ske
 and hold-buffer share), `make hold-report` (hold by path class), `make views` (GDS, LEF,
 Liberty with supply pins and SPEF per corner, netlist, chain description, spare-cell inventory,
 SDC per mode, with a read-back check),
-`make floorplan-image`, and `make signoff`, which builds everything and runs the sign-off tool
-on both workloads and the project's own checks (91 minutes on 8 threads in clean-04, of which
+`make floorplan-image`, the release 1.2 targets `make parity-src`, `make parity-bench`,
+`make parity-synth`, `make parity` (the metal-only ECO), `make parity-timing`,
+`make parity-checks` (the project's own checks and views on the ECO database, in
+`build/parity`) and `make parity-image`, and `make signoff`, which builds everything and runs
+the sign-off tool on both releases and workloads and the project's own checks (91 minutes on 8 threads in clean-04, of which
 the DRC deck with its extra rules took 32). `flow/cell_counts.py` counts the placed cells of a
 database by kind (`openroad -python -exit flow/cell_counts.py --odb DB`).
 
 ## Open items
 
+- Release 1.2 is blocked and not signed off. The parity path misses setup at the slow corner
+  (-3.127 ns in `func`, -1.511 ns in `shift` and `capture`, run clean-05), since the loaded
+  word reaches the taps 5.1 to 6.4 ns after the clock and three choices of taps and tree missed
+  by 2.9 to 3.8 ns (`runs/parity.rst`). The three items stand in `signoff/pending`.
+- On the release 1.2 database three rerouted nets break the antenna rule (ratios 209 to 290
+  against 200) and the tap of bit 23 carries a ninth load (fanout limit 8). Both stand in
+  `signoff/pending`; the patch checks neither, and neither fix was run.
+- `runs/signoff.csv` has no figures of `manus_ra_parity`, so its `record` check errors; they
+  would be recorded once the release can be signed off. `signoff run
+  signoff/manus_ra_parity.toml --release` fails on the open items.
+- Release 1.2 changes Metal5 and Via4 as well as Metal1 to Metal4 and Via1 to Via3, because
+  seven of the patch's nets and one released net had Metal5 wires in release 1.1.
+- In clean-05 the release 1.2 stage was stopped and run again at commit f2a0cf4 on the same
+  build with `make signoff-parity`, after the first build's marker loop did not converge.
+  Commit 7389b8a changes documents, `signoff/pending` and the summary lines of
+  `eco/parity_timing.tcl`, which `make parity` names as an input, so `make` at 7389b8a repeats
+  the ECO; that rebuild has not been run.
+- No mutant of the draw landed on the parity logic. Three broken RTLs (odd parity, parity
+  recomputed on an empty load, parity recomputed every cycle) each failed every patched bench
+  run, and stand in for it.
+- The interface note now also states that `res_data` keeps the last word while `res_valid` is
+  low. Every release behaves so, and the patched testbench checks it.
 - The kit's density rules are not enabled (`[decks] density`), so they have not been run; the
   block has filler cells but no metal or Activ fill.
 - `signoff run --release` leaves out the kit's extra DRC rules for a release of over 10,000
