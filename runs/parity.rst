@@ -169,6 +169,13 @@ Sign-off of ``manus_ra_parity`` on that database::
     PASS  routing      6 of 6 items passed, 350 s
     PASS  gatesim      24 of 24 items passed, 529 s
     PASS  lvs          12 of 12 items passed, 561 s
+    PASS  drc          3 of 3 items passed, 1977 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for manus_ra_parity: run once with --record, and commit it
+    SIGNOFF FAIL manus_ra_parity (not signed off): 27 passed; failed: antenna, electrical, record; open: slack; not applicable: rebuilt, levels, faults
+
+The antenna and fanout misses were listed in ``signoff/pending`` after this run (commit
+``7389b8a``), so a run at that commit would give them as open.
 
 The fanout miss is the tap of bit 23 (``net18251``), which had 8 loads in release 1.1; the patch
 does not yet check its taps against the fanout limit. Parity-04 took that tap ahead of its

@@ -85,7 +85,10 @@ not metal-only at 120 MHz. The function, the clock and every other target are ke
 | Function | gate simulation of the patched testbench on the ECO netlist passes (24 of 24); `equiv` and `rtl` pass against the patched RTL; four-state check on the ECO netlist 5 of 5 (`res_data[29]` known after each reset) | the same checks on release 1.1 |
 | Electrical | fanout 9 on `place18268/X`, the tap of bit 23 (limit 8) | pass |
 | Antennas | three rerouted nets at ratios 209 to 290 (limit 200) | pass, 80 diodes |
-| Routing, LVS | pass | pass |
+| Static IR, functional and shift | 1.14% (13.7 mV) at 80.1 mW; 0.39% at 24.7 mW | 1.14% at 80.0 mW; 0.39% at 24.7 mW |
+| Hold, `func`, fast | +0.078 ns | +0.079 ns |
+| Routing, LVS, DRC | pass; DRC 0 markers with the extra rules (1,977 s) | pass |
+| Sign-off verdict | SIGNOFF FAIL: antenna, electrical and record failed, slack open, 27 checks passed | SIGNOFF PASS, 30 checks |
 
 The five worst setup endpoints at the slow corner in `func` are the parity flop's D (-3.127 ns,
 from `u_egress.spare_head[0]` through the spare queue's read mux, the loaded word and an XOR tree
