@@ -23,7 +23,7 @@ The new ``die_aspect_ratio`` goal of the specification's limits gives a figure t
 ``signoff run signoff/manus_ra.toml --record`` (SIGNOFF PASS, 29 checks, ``lock`` compared in
 the working tree) and committed the file (b889090). The shift workload's power and IR passed
 (24.6 mW, 0.40%), and the project's own checks passed. The clone stood outside the working
-tree, so ``lock`` had no ``../shared/lock`` to compare and printed N/A. Clean-02 runs from a
+tree, so ``lock`` had no locked copy beside it to compare and printed N/A. Clean-02 runs from a
 clone beside the working tree, where it does.
 
 .. list-table::
