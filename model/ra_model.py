@@ -37,6 +37,7 @@ STATUS_CORE_RESET = 1 << 3
 
 VERDICT_TYPE = 0b01
 SPARE_TYPE = 0b10
+PARITY_BIT = 29
 
 
 # WORD PACKING
@@ -74,12 +75,17 @@ class Record:
         )
 
 
+def with_parity(word):
+    """Set PARITY so that the 32-bit word holds an even number of ones."""
+    return word | (bin(word).count("1") & 1) << PARITY_BIT
+
+
 def verdict_word(block, retired, late):
-    return VERDICT_TYPE << 30 | (late & 0xF) << 16 | (retired & 0xF) << 12 | (block & 0xFFF)
+    return with_parity(VERDICT_TYPE << 30 | (late & 0xF) << 16 | (retired & 0xF) << 12 | (block & 0xFFF))
 
 
 def spare_word(index, column, block):
-    return SPARE_TYPE << 30 | (index & 0x1F) << 23 | (column & 0x7FF) << 12 | (block & 0xFFF)
+    return with_parity(SPARE_TYPE << 30 | (index & 0x1F) << 23 | (column & 0x7FF) << 12 | (block & 0xFFF))
 
 
 def decode_result(word):
