@@ -8,19 +8,17 @@ JOBS ?= 8
 SIGNOFF_CONFIG := signoff/manus_ra.toml
 PYTHON ?= python3
 
-.PHONY: all test ci lock bench-signoff early check-floorplan signoff signoff-base signoff-parity clock-report hold-report views clean
+.PHONY: all test ci lock bench-signoff early check-floorplan signoff clock-report hold-report views clean
 
 all: place
 
 include tb/bench.mk
 include flow/flow.mk
-include eco/function.mk
-include eco/layout.mk
 
 # CI
 test: ci
 
-ci: model-test parity-model-test cases-check xcheck bench-signoff parity-bench-signoff place check-floorplan shift-sim-place early
+ci: model-test cases-check xcheck bench-signoff place check-floorplan result-slack-place shift-sim-place early
 
 lock:
 	signoff lock
@@ -35,32 +33,15 @@ check-floorplan: place
 	openroad -python -exit flow/check_floorplan.py --odb $(FLOW_RESULTS)/3_place.odb --config flow/config.mk
 
 # SIGN-OFF
-# Release 1.1 and the release 1.2 ECO on it are signed off side by side. Each gets every check
-# on the functional workload, then the shift workload's power and IR (random scan data with the
-# four groups' staggered clocks), then the project's own checks and the hand-off views. It fails
-# if any of them fails, and runs them all.
+# Every check on the functional workload, then the shift workload's power and IR (random scan
+# data with the four groups' staggered clocks), then the project's own checks and the hand-off
+# views. It fails if any of them fails, and runs them all.
 signoff: eco
-	status=0; \
-	$(MAKE) --no-print-directory signoff-base > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-parity || status=1; \
-	wait $$base || status=1; \
-	cat $(BUILD)/signoff_base.log; \
-	exit $$status
-
-signoff-base: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/full || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D workload=shift -D power_mode=shift --only power,ir -j $(JOBS) \
 	  --out $(BUILD)/signoff/shift || status=1; \
-	$(MAKE) --no-print-directory shift-sim xcheck clock-report hold-report views || status=1; \
-	exit $$status
-
-signoff-parity: parity parity-synth parity-cases
-	status=0; \
-	signoff run $(PARITY_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/parity_full || status=1; \
-	signoff run $(PARITY_CONFIG) -D workload=shift -D power_mode=shift --only power,ir -j $(JOBS) \
-	  --out $(BUILD)/signoff/parity_shift || status=1; \
-	$(MAKE) --no-print-directory parity-checks || status=1; \
+	$(MAKE) --no-print-directory shift-sim xcheck result-slack clock-report hold-report views || status=1; \
 	exit $$status
 
 # Each corner reads the ECO stage's last extraction, with the corner's wire capacitance.

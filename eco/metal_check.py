@@ -40,8 +40,8 @@ grid = block.getGCellGrid()
 if grid is None:
     sys.exit("FAIL  the database has no gcell grid")
 design.evalTclString(f"drt::check_drc -box {{{' '.join(str(value) for value in area)}}} "
-                     f"-output_file {args.report} -marker_name parity")
-category = block.findMarkerCategory("parity")
+                     f"-output_file {args.report} -marker_name metal")
+category = block.findMarkerCategory("metal")
 count = category.getMarkerCount() if category is not None else 0
 print(f"markers: {count} in {area[0] / units:.0f} {area[1] / units:.0f} {area[2] / units:.0f} {area[3] / units:.0f} um")
 if count == 0:

@@ -89,7 +89,7 @@ image.fill(pya.QColor("#ffffff"))
 painter = pya.QPainter(image)
 painter.setRenderHint(pya.QPainter.Antialiasing, True)
 
-# RELEASE 1.1 LAYOUT
+# CELLS
 for box in cells:
     painter.fillRect(to_rect(box), pya.QColor("#d5ded2"))
 for box in macros:
@@ -107,7 +107,7 @@ for box in patch:
     painter.fillRect(to_rect(box), pya.QColor("#d01c1c"))
 
 # LEGEND
-legend = [("#d5ded2", "release 1.1 cells"), ("#b9cbe6", "SRAMs"), ("#f2b05e", "free spares"),
+legend = [("#d5ded2", "cells"), ("#b9cbe6", "SRAMs"), ("#f2b05e", "free spares"),
           ("#d01c1c", "used spares")] + [(colors[layer], f"{layer} of the patch") for layer in sorted(wires)]
 font = pya.QFont("DejaVu Sans")
 font.setPixelSize(15)

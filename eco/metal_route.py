@@ -7,7 +7,6 @@ import odb
 from openroad import Design, Tech
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--patched", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--plan", required=True)
 parser.add_argument("--out", required=True)

@@ -16,7 +16,7 @@ read_db $::env(MANUS_DB)
 
 # EXTRACTION
 # The kit's OpenRCX rules and via resistances, with the corner's capacitance scale, as in the
-# release 1.1 ECO.
+# flow's own ECO.
 foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
@@ -42,11 +42,27 @@ read_sdc $::env(MANUS_PROJECT)/constraints/manus_ra_$::env(MANUS_MODE).sdc
 set_propagated_clock [all_clocks]
 set_timing_derate -late 1.05
 set_timing_derate -early 0.95
-set flop [get_cells $::env(MANUS_FLOP)]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-report_checks -path_delay max -to [get_pins -of_objects $flop -filter "direction == input"] -format full_clock_expanded \
-  -fields {fanout cap slew} -digits 3
-report_checks -path_delay min -to [get_pins -of_objects $flop -filter "direction == input"] -digits 3
-report_checks -path_delay max -from $flop -digits 3
 report_checks -path_delay max -group_path_count 5 -digits 3 -format end
+
+# PATHS THROUGH THE USED CELLS
+set cells [get_cells $::env(MANUS_CELLS)]
+set outputs [get_pins -of_objects $cells -filter "direction == output"]
+report_checks -path_delay max -through $outputs -format full_clock_expanded -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -through $outputs -digits 3
+
+# PATHS INTO USED FLOPS
+foreach pin [all_registers -data_pins] {
+  set register_data([get_full_name $pin]) 1
+}
+set data_pins {}
+foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+  if {[info exists register_data([get_full_name $pin])]} {
+    lappend data_pins $pin
+  }
+}
+if {[llength $data_pins] > 0} {
+  report_checks -path_delay max -to $data_pins -format full_clock_expanded -fields {fanout cap slew} -digits 3
+  report_checks -path_delay min -to $data_pins -digits 3
+}

@@ -115,7 +115,22 @@ $(FLOW_RESULTS)/3_place.odb: flow/scan_stitch.tcl flow/scan_gates.tcl flow/spare
 $(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb
 	echo "read_db $<; write_verilog $@" | openroad -no_init -exit
 
-.PHONY: shift-sim shift-sim-place xcheck
+.PHONY: shift-sim shift-sim-place xcheck result-slack result-slack-place
+
+# RESULT REGISTER SETUP
+# The output register and its parity bit keep 0.25 ns at the slow corner in func, placed and
+# routed.
+result-slack-place: $(FLOW_RESULTS)/3_place.odb
+	MANUS_PROJECT=$(CURDIR) MANUS_DB=$< openroad -exit -no_init flow/result_slack.tcl \
+	  > $(FLOW_BUILD)/result_slack_place.log 2>&1; status=$$?; \
+	grep -E '^(ok|FAIL|result register|parity bit|parasitics)' $(FLOW_BUILD)/result_slack_place.log; \
+	exit $$status
+
+result-slack: $(FINAL_RESULTS)/6_final.odb
+	MANUS_PROJECT=$(CURDIR) MANUS_DB=$< MANUS_SPEF=$(FINAL_RESULTS)/eco_after_slow.spef \
+	  openroad -exit -no_init flow/result_slack.tcl > $(FLOW_BUILD)/result_slack_final.log 2>&1; status=$$?; \
+	grep -E '^(ok|FAIL|result register|parity bit|parasitics)' $(FLOW_BUILD)/result_slack_final.log; \
+	exit $$status
 
 shift-sim: $(FINAL_RESULTS)/6_final.odb
 	$(PYTHON) tests/scan/shift_sim.py $(FINAL_RESULTS)/6_final.v --work $(FLOW_BUILD)/shift_sim/final

@@ -17,6 +17,6 @@ gds = "$results/$final.gds"
 # STRUCTURE
 [[allow]]
 what = "constant_output"
-names = ["res_data[28]", "res_data[29]"]
+names = ["res_data[28]"]
 reason = "bits 29:28 are zero in both result words (Manus-RA interface note, result words)"
 
