@@ -369,6 +369,50 @@ east thirds of the length end at 1,160 and 2,320 um.
 Of the 955 cells, 672 are gates, 48 are flops and 235 are tie cells. They take 11,111 um2,
 1.48% of the 750,940 um2 of standard cells of the final layout (clean-04).
 
+Release 1.2 built its parity, a function of 28 inputs, from these spares on the release 1.1
+layout (run clean-05). The tree took 27 XOR units made of 37 spare cells (17 ``xor2`` and
+``xnor2``, and 10 ``a21oi`` or ``o21ai`` each with its ``nor2`` or ``nand2``). With five gates for
+two-tap bits and the word-select mask, the hold ``mux2``, the flop and the pin buffer it used 45
+spares in all, from 9 islands up to 287 um from the result register, further than the 250 um
+above. The ``result_out`` island gave 15 of them. A grid island offers four XOR-type functions
+and a hot island eight, so the mix near the result path is thin for a change of that kind. A
+function of about 28 inputs near the result register would need more XOR-capable spares there
+than the mix gives.
+
+Metal-only changes
+------------------
+
+A change in the metal layers alone is made on a copy of the final database. Its own patch script
+wires spares in, and every base layer, the placement and the clock tree stay as they are. The
+scripts that release 1.2 used to route and check such a patch do not depend on its function, and
+we keep them in ``eco/`` for the next change. ``eco/README.rst`` gives their arguments and the
+order in which they run.
+
+* ``eco/metal_route.py`` routes only the changed nets. It reads the patched DEF in a scratch
+  session, turns every other net into special wiring shape for shape, so that the router keeps
+  away from it and never moves it, and routes the changed nets up to the top layer given
+  (Metal4 in release 1.2). Their routed entries are then spliced into the patched DEF, whose
+  other nets keep their wires. A held net named in the router's markers, usually one that covers
+  a pin's access, is released and routed with the change in the next run, nets without Metal5
+  first.
+* ``eco/metal_read.py`` reads the spliced DEF back into a database. The masters take their pins'
+  signal types from the start database, because the flow marks clock pins from Liberty and the
+  LEF does not.
+* ``eco/metal_check.py`` runs the router's checker on the area of the patch (the box of the
+  routed nets' cells with a 40 um margin) with every net regular again. The router holds regular
+  wires to fewer rules against special wiring, so a scratch route can end clean while the checker
+  still finds spacing markers or a short. The nets in its markers are routed again alone with
+  ``eco/metal_route.py`` on the spliced DEF, with every other net held, and the check is repeated
+  until it finds none.
+* ``flow/spare_inventory.py --used`` writes the spare inventory with the cells that the change
+  wired in marked ``used``. It fails on a listed cell that is no spare or is still tied off like a
+  free one.
+
+In release 1.2 (run clean-05) the check took 19 markers to 1 and then to none in three passes. A
+new route of the whole patch with the held nets of the markers released did not converge there
+(19, then 21 markers). A net that had Metal5 wires and is routed again below Metal5 still changes
+Metal5 and Via4, which release 1.2 did on eight nets.
+
 Hand-off views
 --------------
 

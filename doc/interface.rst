@@ -184,7 +184,7 @@ offered, or zero after a core reset. Bits 31:30 give the type.
    * - 31:30
      - 2'b01
    * - 29
-     - ``PARITY`` from release 1.2, zero in releases 1.0 and 1.1
+     - ``PARITY`` in releases 1.2 and 1.3, zero in releases 1.0 and 1.1
    * - 28:20
      - zero
    * - 19:16
@@ -205,7 +205,7 @@ The two masks are disjoint.
    * - 31:30
      - 2'b10
    * - 29
-     - ``PARITY`` from release 1.2, zero in releases 1.0 and 1.1
+     - ``PARITY`` in releases 1.2 and 1.3, zero in releases 1.0 and 1.1
    * - 28
      - zero
    * - 27:23
@@ -220,12 +220,16 @@ interleaving of the two is free. Every verdict is offered at most 270 ``clk_core
 its ``last`` record enters the pin register (the cycle after the transfer), while ``res_ready``
 stays high.
 
-In release 1.2 ``PARITY`` is set so that the whole 32-bit word holds an even number of ones.
-Exactly one of bits 31:30 is set, so ``PARITY`` is the inverted XOR of the payload (bits 19:0 of
-a verdict word, 27:0 of a spare word). It is loaded with its word and held with it, so it
+In releases 1.2 and 1.3 ``PARITY`` is set so that the whole 32-bit word holds an even number of
+ones. Exactly one of bits 31:30 is set, so ``PARITY`` is the inverted XOR of the payload (bits
+19:0 of a verdict word, 27:0 of a spare word). It is loaded with its word and held with it, so it
 changes only when a new word is offered and stays steady while ``res_valid`` is high and
 ``res_ready`` low. Releases 1.0 and 1.1 send bit 29 as zero, and every other bit is the same in
-all three releases.
+all four releases.
+
+Release 1.3 carries ``PARITY`` in the RTL. Release 1.2 added it as a metal-only change on the
+release 1.1 layout and missed setup at 120 MHz, so it is not signed off (Manus-RA specification,
+section Result parity).
 
 APB
 ---

@@ -212,9 +212,88 @@ push reaching the depth) over these bursts and random spreads gives these peaks:
      - 21
      - 25
 
+Release 1.3 adds no cycle from a push to the first spare word, so these peaks still hold (one
+cycle more there would have given 26 of 32 entries at ``SPARES`` = 24).
+
 One depth of 32 covers every ``SPARES`` from 12 to 24 and keeps the pointers in powers of two.
-The queue costs about 1,060 flops (33 bits an entry). With ``res_ready`` held low the queue
-fills and the freeze stops both pipelines as above.
+The queue costs about 1,090 flops (34 bits an entry with the stored parity bit below), and the
+head register 35 more. With ``res_ready`` held low the queue fills and the freeze stops both
+pipelines as above.
+
+Spare queue and result register
+-------------------------------
+
+``ra_egress`` keeps the four-entry verdict queue, the 32-entry spare queue and the result
+register by the south pins. A spare entry holds one slice that assigned spares: its block,
+slice, mask of assigned columns, first pool index and a fixed-field parity bit, the XOR of block
+and slice. Entries are written at push only, at S6 of their slice. The entry at the head of the
+queue is copied into a head register beside the result register, and a take of a column changes
+that register and never the array.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Content
+   * - ``head_valid``
+     - 1
+     - the queue holds an entry, and the head register holds the oldest
+   * - ``head_block``
+     - 12
+     - block whose scan assigned the spares
+   * - ``head_slice``
+     - 8
+     - slice of the entry
+   * - ``head_mask``
+     - 8
+     - columns of the slice not yet sent
+   * - ``head_index``
+     - 5
+     - pool index of the next column to send
+   * - ``head_fixed_parity``
+     - 1
+     - stored parity bit of the entry (block and slice)
+   * - ``spare_next``
+     - 5
+     - queue position of the entry behind the head
+
+The head register loads in three cases, in this order of priority:
+
+* From the push, when the pushed entry becomes the head. That happens when the queue is empty
+  (``head_valid`` low), or when the last column of the only entry leaves in the same cycle. The
+  push data are written into the head register and into the array at the same edge.
+* From the entry at ``spare_next``, when the head's last column leaves and another entry stands
+  behind it. ``spare_next`` then advances. With no entry behind it and no push, ``head_valid``
+  falls.
+* In place, on a take of one column from a head that has more. The column is cleared from
+  ``head_mask`` and ``head_index`` is incremented.
+
+The spare select at the result register and the take use ``head_valid``, which is written in the
+same branches as the head fields, so that neither acts on a head that does not hold its entry
+yet. ``spare_count`` still counts the entries, the head included, and serves only the freeze and
+``idle``. The head's slot in the array stays occupied until its last column leaves, so the depth
+and the freeze rule above are unchanged.
+
+Each verdict entry keeps two parity bits. ``verdict_block_parity``, the XOR of the block
+number, is written at block end. ``verdict_parity``, the XOR of the block and both masks, is
+written at block end with the block's parity, since both masks are zero then, and again at
+resolve from ``verdict_block_parity`` and the resolved masks.
+
+Exactly one type bit is set in either word, so ``PARITY`` is the XNOR of the payload. For a
+verdict the result register takes the inverted ``verdict_parity`` of the head entry. For a spare
+word it takes the XNOR of ``head_fixed_parity`` with a short XOR over ``head_index`` and
+``head_column`` (the lowest set bit of ``head_mask``), the only fields that change with each take.
+All of its inputs come from the head register.
+
+In release 1.1 the result register loaded the spare word straight from the array through a 32
+to 1 read mux. Its select was decoded from the head pointer and fanned out through the buffer
+chains that placement repair built, and on the release 1.1 layout the word reached the register
+4.9 to 6.4 ns after the clock, which left no room for a parity tree behind it. The read mux, now
+selected by ``spare_next``, feeds only the head register, which has the whole cycle. The mux and
+its buffered select are therefore off the result register's path, whose D inputs now see the head
+register, the column encoder and the short XOR ahead of the word and hold selects. A take also no
+longer writes the mask and index back into the array through a decode of the head pointer.
 
 Block sequencing
 ----------------
@@ -328,6 +407,8 @@ Hazards
      - read only in a cycle in which the lane does not write back
    * - spare queue full
      - freeze of both pipelines together
+   * - push into an empty spare queue, or while the last column of the only entry leaves
+     - push data written straight into the head register
    * - clean block behind a scanning block
      - verdict queue keeps arrival order
 

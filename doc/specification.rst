@@ -64,10 +64,21 @@ Result parity
 ~~~~~~~~~~~~~
 
 From release 1.2, bit 29 of every verdict and spare word is ``PARITY``, which gives the 32-bit
-word an even number of ones (Manus-RA interface note, section Result stream). The result
-register takes it from the parity of the word that it loads, verdict or spare, and holds it
-whenever it holds the word, including a load with nothing to send. It therefore changes only
-when a new word is offered. In releases 1.0 and 1.1 bit 29 reads 0.
+word an even number of ones (Manus-RA interface note, section Result stream). Release 1.3 forms
+it in the RTL. Release 1.2 added it as a metal-only change on the release 1.1 layout, which
+missed setup at 120 MHz, so release 1.2 is not signed off. In releases 1.0 and 1.1 bit 29
+reads 0.
+
+The result register takes ``PARITY`` from the parity of the word that it loads, verdict or
+spare, and holds it whenever it holds the word, including a load with nothing to send. It
+therefore changes only when a new word is offered, and ``res_data`` keeps its word while
+``res_valid`` is low or ``res_ready`` holds it.
+
+No cycle changes with the parity. The first spare word of a push can still be loaded into the
+result register in the cycle after the push reaches ``ra_egress`` at S6, and the words leave in
+release 1.1's order. The parity is formed from bits stored with each queue entry as its fields
+are written, and the spare word's index and column are XORed in at the result register (Core
+microarchitecture note, section Spare queue and result register).
 
 Units
 -----
@@ -98,7 +109,7 @@ Units
      - union over planes, spare assignment, free counts, pools, notices
      - centre
    * - ``ra_egress``
-     - verdict-order queue, spare queue, result register, freeze
+     - verdict-order queue, spare queue and its head register, result register, freeze
      - south centre
    * - ``ra_apb``
      - APB slave, registers, every crossing between ``pclk`` and ``clk_core``
