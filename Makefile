@@ -13,12 +13,13 @@ PYTHON ?= python3
 all: place
 
 include tb/bench.mk
+include tb/egress.mk
 include flow/flow.mk
 
 # CI
 test: ci
 
-ci: model-test cases-check xcheck bench-signoff place check-floorplan result-slack-place shift-sim-place early
+ci: model-test cases-check egress-bench broken-rtl xcheck bench-signoff place check-floorplan result-slack-place shift-sim-place early
 
 lock:
 	signoff lock

@@ -547,6 +547,18 @@ def queue(spares):
             if position == 0:
                 case.stall(delay)
             number += 1
+
+    # Retirements resolve while spare words wait, so verdicts change parity at resolve
+    case.checkpoint(every_counter=True)
+    case.configure(block_threshold=1, budgets=[1] + [16] * 7)
+    case.die_start()
+    for offset, planes in enumerate(((0,), (1, 2), (3,), (0, 1, 2))):
+        spares = [(rng.randrange(PLANES), 256 * group + rng.randrange(256), 6) for group in range(1, GROUPS)]
+        retired = [(plane, 32 * offset + 2 * plane + extra, 9) for plane in planes for extra in range(2)]
+        case.block(number, retired + spares, filler=64)
+        if offset == 0:
+            case.stall(40)
+        number += 1
     return case
 
 
