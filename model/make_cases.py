@@ -562,6 +562,27 @@ def queue(spares):
     return case
 
 
+def queue_blocks(spares):
+    # Spare words of several blocks wait while res_ready is held low, so that entries are read
+    # from the array into the head register while a later block is at the allocator's output
+    case = Case("queue_blocks", spares, 29, block_threshold=1, budgets=[16] * 8)
+    rng = case.random
+    number = 900
+    for round_number in range(12):
+        if round_number:
+            case.checkpoint()
+            case.configure(block_threshold=1, budgets=[16] * 8)
+            case.die_start()
+        for position in range(6):
+            records = [(rng.randrange(PLANES), 256 * group + 8 * rng.randrange(32) + rng.randrange(8), 6)
+                       for group in range(6)]
+            case.block(number, records, filler=194)
+            if position == 0:
+                case.stall(100 + 20 * round_number)
+            number += 1
+    return case
+
+
 def queue_fill(spares):
     # One spare in each of the last eight slices after a varied number of earlier ones, so that
     # a full queue freezes the scan in each last slice for any queue depth from 20 to 40 words
@@ -829,6 +850,7 @@ def build(spares):
         notice_edge(spares),
         dies(spares),
         queue(spares),
+        queue_blocks(spares),
         queue_fill(spares),
         queue_tally(spares),
         random_traffic(spares),

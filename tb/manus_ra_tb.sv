@@ -1485,6 +1485,7 @@ module manus_ra_tb;
       end
       "queue": begin
         run_case("queue");
+        run_case("queue_blocks");
         run_case("queue_fill");
         run_case("queue_tally");
         $display("FIGURE queue_full_stalls %0d", queue_full_stalls);
