@@ -377,3 +377,59 @@ The release 1.2 runs are recorded in ``runs/parity.rst``.
      - ``SCE`` joins a net of the ``scan_en`` tree, like every chain flop.
      - the equivalence check of the ECO's sign-off (passed), the shift simulation of the ECO's
        netlist (16 of 16 chains)
+
+Release 1.3 review: result parity in all layers
+-----------------------------------------------
+
+The plan for release 1.3 was read against the requirements, release 1.2's record and the egress
+RTL, model and documents, and cases were worked through the change. The stored-parity and
+head-register scheme held in normal traffic, multi-column slices, resolve writes, a full queue,
+holds and reset. Two faults were shown, and three lesser points were carried by the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With a cycle between a push and the head register holding the entry, and the spare
+       select and take still on ``spare_count``, a push into an empty queue sends the spent
+       head entry (mask 0) with a matching parity, advances the head and loses the pushed
+       entry. A push in the cycle of the last column's take with one entry left does the same.
+     - high
+     - The head register has its own valid bit, which the spare select and the take use, and a
+       pushed entry that becomes the head is written straight into the head register, so no
+       cycle is added. ``spare_count`` serves only the freeze and ``idle``.
+     - ``make egress-bench``: cases ``push_empty`` and ``push_last_take``, each word against the
+       release 1.1 queue and the order model, and ``head_valid`` against ``spare_count`` every
+       cycle; ``make broken-rtl``: ``stale_push`` and ``push_last_take`` fail the egress bench
+       and the top bench's ``queue`` and ``workload`` runs
+   * - 2
+     - CI runs release 1.2's patched model test and bench, and ``make signoff`` its ECO and
+       sign-off. The patches do not apply to the release 1.3 egress RTL, so CI and
+       ``make signoff`` would fail, and the ECO looks for the ``res_data[29]`` tie.
+     - high
+     - The parity targets leave ``ci`` and ``signoff`` with ``signoff/manus_ra_parity.toml``, its
+       pending rows and the patches. The generic metal-only scripts stay in ``eco/`` under new
+       names, and release 1.2 is built from commit 7389b8a.
+     - CI and the clean ``make signoff`` of run clean-06
+   * - 3
+     - Release 1.2's tree served a 28-input parity (27 XOR units of 37 spare cells, 45 spares
+       in all), not a 22-input one, and ``res_data[29]`` stayed in the constant-output
+       allowance, which would pass a parity bit stuck at a constant.
+     - low
+     - The integration notes record the spare-mix finding. ``res_data[29]`` leaves the
+       allowance in ``signoff/manus_ra.toml``.
+     - the structure check of clean-06's sign-off
+   * - 4
+     - The model has no cycles, so a delay from push to the first spare word would show only in
+       the bench's word order, and the queue sizing would change (peak 26 of 32).
+     - low
+     - No cycle is added, so the word order and the sizing table of the microarchitecture note
+       are unchanged.
+     - the 12 top bench runs on every word; the egress bench compares each cycle with the
+       release 1.1 queue

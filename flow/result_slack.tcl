@@ -82,6 +82,7 @@ if {$parity_slack eq ""} {
 }
 report_checks -to [get_pins [get_full_name [lindex $endpoints 0]]] -path_delay max -format end
 report_checks -to $worst_name -path_delay max -fields {slew cap fanout} -digits 3
+report_checks -through [get_pins u_egress.res_data*29*/D] -path_delay max -fields {slew cap fanout} -digits 3
 
 puts [format "result register: worst setup %.3f ns at %s" $worst_slack $worst_name]
 puts [format "parity bit: setup %.3f ns" $parity_slack]

@@ -6,7 +6,7 @@ manus_ra,bench_notice_edge_stall_cycles,16
 manus_ra,bench_notice_slices,63
 manus_ra,bench_pool_reads_aimed,81
 manus_ra,bench_pool_reads_in_die,183
-manus_ra,bench_queue_full_stalls,48
+manus_ra,bench_queue_full_stalls,61
 manus_ra,bench_shift_end_ns,44670
 manus_ra,bench_shift_start_ns,4670
 manus_ra,bench_spare_burst_notice_slices,45
@@ -17,18 +17,18 @@ manus_ra,bench_verdict_latency_block_1401,268
 manus_ra,bench_verdict_latency_cycles,265
 manus_ra,bench_workload_end_ns,88095
 manus_ra,bench_workload_start_ns,9472
-manus_ra,cell_area_um2,748351
+manus_ra,cell_area_um2,764318
 manus_ra,core_area_um2,2.92952e+06
 manus_ra,die_area_um2,3.0276e+06
 manus_ra,die_aspect_ratio,4
-manus_ra,excepted_endpoints,23303
+manus_ra,excepted_endpoints,23589
 manus_ra,exceptions,22
-manus_ra,hold_slack_ns,0.053528
+manus_ra,hold_slack_ns,0.083344
 manus_ra,ingress_stalls_beyond_notices,-2
 manus_ra,max_delays_ns,34.333
 manus_ra,period_ns,8.333
-manus_ra,power_mw,80.0191
-manus_ra,setup_slack_ns,0.233386
-manus_ra,synth_cells,40308
-manus_ra,timed_endpoints,53600
-manus_ra,wire_length_um,2.71054e+06
+manus_ra,power_mw,81.1563
+manus_ra,setup_slack_ns,0.310989
+manus_ra,synth_cells,41938
+manus_ra,timed_endpoints,54278
+manus_ra,wire_length_um,2.77368e+06
