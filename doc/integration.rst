@@ -369,6 +369,11 @@ east thirds of the length end at 1,160 and 2,320 um.
 Of the 955 cells, 672 are gates, 48 are flops and 235 are tie cells. They take 11,111 um2,
 1.48% of the 750,940 um2 of standard cells of the final layout (clean-04).
 
+Release 1.3 builds the islands by the same rule on its own placement, which puts registers in
+one more grid cell: 44 islands, 39 on the grid and the same five hot islands, with 975 cells
+(686 gates, 49 flops and 240 tie cells, 11,344 um2), 1.48% of the 764,318 um2 of its final
+layout, and every register within 147 um of an island's centre (run clean-06).
+
 Release 1.2 built its parity, a function of 28 inputs, from these spares on the release 1.1
 layout (run clean-05). The tree took 27 XOR units made of 37 spare cells (17 ``xor2`` and
 ``xnor2``, and 10 ``a21oi`` or ``o21ai`` each with its ``nor2`` or ``nand2``). With five gates for
