@@ -155,3 +155,55 @@ tool's own sinks within ``clk_core`` in ``func`` spread 0.560 ns at the slow cor
 at the fast one, against the clock report's 0.549 and 0.265 ns. The tool leaves the SRAM clock
 pins out of that set and takes each arrival midway between its early and late value, where the
 clock report takes the late value with its 5% derate.
+
+Run clean-06 (commit 4355fe2, release 1.3), ``make clock-report``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Set
+     - Sinks
+     - Skew, slow (ns)
+     - Skew, fast (ns)
+     - Insertion, slow (ns)
+     - Insertion, fast (ns)
+   * - ``clk_core``, ``func``
+     - 5,756
+     - 0.493
+     - 0.229
+     - 2.477 to 2.971
+     - 1.056 to 1.285
+   * - ``pclk``, ``func``
+     - 207
+     - 0.138
+     - 0.065
+     - 2.932 to 3.070
+     - 1.224 to 1.289
+   * - shift group 0
+     - 1,487
+     - 0.075
+     - 0.046
+     - 3.196 to 3.271
+     - 1.382 to 1.428
+   * - shift group 1, APB registers included
+     - 1,494
+     - 0.299
+     - 0.099
+     - 3.316 to 3.615
+     - 1.439 to 1.538
+   * - shift group 2
+     - 1,494
+     - 0.185
+     - 0.088
+     - 3.044 to 3.229
+     - 1.319 to 1.407
+   * - shift group 3
+     - 1,488
+     - 0.186
+     - 0.093
+     - 2.993 to 3.178
+     - 1.295 to 1.388
+
+Hold buffers are 731 cells, 11,937 um2 of 764,318 um2, or 1.56%. The egress change adds 76
+registers to ``clk_core``, 19 in each shift group.

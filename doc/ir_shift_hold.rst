@@ -10,8 +10,13 @@ Release 1.1 (run clean-04, commit 7e0382d) signs off the functional workload on 
 window: 80.0 mW, with a worst drop of 13.7 mV (1.14%) on ``VSS`` at
 ``clkbuf_leaf_147_core_clock_g1_regs`` (1,504 um, 147 um) and 13.4 mV (1.12%) on ``VDD``. The
 shift workload draws 24.7 mW, with 4.6 mV (0.39%) on ``VSS`` and 4.6 mV (0.39%) on ``VDD``. The
-spare cells, whose inputs are tied and which never switch, add leakage only. The tables below are
-those of release 1.0.
+spare cells, whose inputs are tied and which never switch, add leakage only.
+
+Release 1.3 (run clean-06, commit 4355fe2) draws 81.2 mW on the same window, with 14.1 mV
+(1.18%) on ``VSS`` at ``clkload118`` (2,018 um, 139 um) and 13.8 mV (1.15%) on ``VDD``. Its
+shift workload draws 25.1 mW, with 4.7 mV (0.39%) on each rail. The hold report finds no shift
+endpoint under 50 ps at either corner, the least being +0.133 ns at the fast corner. The tables
+below are those of release 1.0.
 
 Static IR
 ---------

@@ -240,3 +240,23 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - 0 (extra rules included)
      - 750,940
      - ``clean.rst``
+   * - rel13-01
+     - 9216fb7 to 4355fe2
+     - release 1.3 to GDS, full sign-off: every check passed but ``record``, then recorded
+     - +0.311 (sign-off)
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0 (extra rules included)
+     - 764,318
+     - ``release_1_3.rst``
+   * - clean-06
+     - 4355fe2
+     - ``make signoff`` from a clean checkout; release 1.3 SIGNOFF PASS on both workloads
+     - +0.311 (sign-off)
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0 (extra rules included)
+     - 764,318
+     - ``clean.rst``, ``release_1_3.rst``

@@ -415,3 +415,32 @@ released), so the stage was stopped after 40 minutes. The ``make signoff`` there
 exit status 2 after 92 minutes, with release 1.1 signed off. Commit ``f2a0cf4`` routes only the
 nets of the checker's markers on the spliced DEF, and the same clone ran
 ``make signoff-parity JOBS=8 NUM_CORES=8`` at that commit on the same build.
+
+clean-06 (commit 4355fe2): release 1.3
+--------------------------------------
+
+Clean-06 cloned commit ``4355fe2`` beside the working tree, linked ``build/`` to an empty cache
+folder and ran ``make signoff JOBS=8 NUM_CORES=8``. It ran for 104 minutes, beside the local CI
+run, a ``--release`` sign-off of the development build and the rebuild of release 1.2, and ended
+with exit status 0::
+
+    ECO: 31 SRAM pin buffers more than 60 um from their pins, 30 moved beside them
+    ECO: 0 SRAM pins over 95% of their limits after routing round 1
+    worst slack max 0.336
+    worst slack min 0.083
+    ...
+    PASS  mutants      2 of 2 items passed, 916 s
+    PASS  drc          3 of 3 items passed, 2279 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       35 of 35 items passed, 0 s
+    SIGNOFF PASS manus_ra: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  power        5 of 5 items passed, 145 s
+    PASS  ir           2 of 2 items passed, 272 s
+
+The shift simulation passed 16 of 16 chains (371 or 372 flops), the four-state check 4 of 4,
+the result register check (+1.333 ns, parity bit +1.844 ns), the clock report, the hold report
+(no endpoint under 50 ps, the least +0.083 ns) and the views' read-back. Every figure of the
+sign-off equals that of the development build rel13-01 except those of the queue run, whose
+``queue_blocks`` case was added after it (61 full-queue stalls against 49), and the control
+mutants, 19 of 20 caught against 18, since the new case catches control mutant 106. The
+figures and targets are in ``release_1_3.rst``.
