@@ -444,3 +444,8 @@ sign-off equals that of the development build rel13-01 except those of the queue
 ``queue_blocks`` case was added after it (61 full-queue stalls against 49), and the control
 mutants, 19 of 20 caught against 18, since the new case catches control mutant 106. The
 figures and targets are in ``release_1_3.rst``.
+
+``signoff run signoff/manus_ra.toml --release`` on the clean-06 database, run in the clone after
+``make signoff`` on 6 threads, also passed::
+
+    SIGNOFF PASS manus_ra: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -19,7 +19,8 @@ Runs
 * clean-06 cloned ``4355fe2`` beside the working tree, linked ``build/`` to an empty cache folder
   and ran ``make signoff JOBS=8 NUM_CORES=8`` (``runs/clean.rst``): SIGNOFF PASS on both
   workloads, every own check passed, and every figure equal to rel13-01's but those of the
-  extended queue run. The figures below hold for both runs.
+  extended queue run. ``--release`` then passed on its database as well. The figures below
+  hold for both runs.
 
 Result register
 ---------------

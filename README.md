@@ -9,39 +9,119 @@ port holds thresholds, budgets and readback of the bad-block table, pools and co
 one flat block on IHP SG13G2, 3,480 x 870 um, with 11 SRAM macros, about 30,000 logic cells and
 staggered-shift scan.
 
-![Floorplan of release 1.1: SRAM macros, pin groups, placed cells and the spare islands (orange squares on the grid, magenta diamonds for the hot islands), run clean-04](runs/floorplan.png)
+![Floorplan of release 1.3: SRAM macros, pin groups, placed cells and the spare islands (orange squares on the grid, magenta diamonds for the hot islands), run clean-06](runs/release_1_3_floorplan.png)
+
+**Release 1.3 (result parity in the RTL, every layer built again) is commit 4355fe2, and the
+design is signed off.** One `make signoff` from a clean checkout of that commit (run clean-06,
+`runs/clean.rst`) gives SIGNOFF PASS on the functional workload (every check, the kit's extra
+DRC rules and the record check included) and on the shift workload (power and IR), and the
+project's own checks pass on the same database: shift simulation, four-state reset check,
+result register timing, clock report, hold report, and the views with their read-back and the
+spare inventory. `signoff run signoff/manus_ra.toml --release` also passes on that database,
+and `signoff/pending` is empty. Release 1.3 is rebuilt from a clean checkout of 4355fe2 with
+`make signoff` (build/ empty or linked to an empty cache folder, `JOBS=8 NUM_CORES=8`).
 
 **Release 1.2 (result parity as a metal-only ECO) is commit 7389b8a. It is not signed off, and
-is blocked.** The
-function is built and verified, but no choice of taps and tree made of the release 1.1 spares
-meets setup at 120 MHz: three attempts missed by 2.9 to 3.8 ns at the slow corner
-(`runs/parity.rst`). Its ECO database was built and signed off by run
-clean-05 at commit f2a0cf4 (`runs/clean.rst`, `runs/parity.rst`); the state of release 1.2 is
-described in its section below.
+is blocked.** No choice of taps and tree made of the release 1.1 spares met setup at 120 MHz:
+three attempts missed by 2.9 to 3.8 ns at the slow corner (`runs/parity.rst`). Its ECO database
+was built and signed off by run clean-05 at commit f2a0cf4, with the verdict and misses given in
+its section below. It is built from a clean checkout of 7389b8a with `make signoff`
+(`JOBS=8 NUM_CORES=8`), which builds release 1.1 and the ECO on it and signs off both; that
+rebuild at 7389b8a itself has not been run (see the open items).
 
 **Release 1.1 is commit 7e0382d, and the design is signed off.** One `make signoff` from a
-clean checkout of that commit (run clean-04, `runs/clean.rst`) gives SIGNOFF PASS on the
-functional workload (every check, the kit's extra DRC rules included) and on the shift workload
-(power and IR), and the project's own checks pass on the same database: shift simulation,
-four-state reset check, clock report, hold report and the views' read-back.
-`signoff run signoff/manus_ra.toml --release` also passes on that database. Later commits
-rebuild the same release 1.1 database (run clean-05), and `make signoff` at those commits signs
-it off again beside the release 1.2 ECO. It is rebuilt from a clean checkout of 7e0382d with
-`make signoff` (build/ empty or linked to an empty cache folder, `JOBS=8 NUM_CORES=8`).
+clean checkout of that commit (run clean-04, `runs/clean.rst`) gives SIGNOFF PASS on both
+workloads with the project's own checks, and `--release` passes; run clean-05 rebuilt the same
+database at later commits. It is rebuilt from a clean checkout of 7e0382d with `make signoff`
+(build/ empty or linked to an empty cache folder, `JOBS=8 NUM_CORES=8`).
 
 **Release 1.0 is commit b889090**, signed off by run clean-02 in the same way. It is rebuilt
 from a clean checkout of that commit with `make signoff` (build/ empty or linked to an empty
 cache folder, `JOBS=8 NUM_CORES=8`), as clean-02 did.
 
-**RTL freeze:** the RTL of commit e9d6bf4 is frozen. Release 1.1 changes no RTL. Later RTL
-changes need a reason from a report, a review or a failing test.
+**RTL freeze:** the RTL of commit e9d6bf4 is frozen for releases 1.0 to 1.2. Release 1.3
+changes `rtl/ra_egress.sv` alone, for the reason that release 1.2's timing record gives
+(`runs/parity.rst`): parity cannot be added behind the spare queue's read mux at 120 MHz. Later
+RTL changes need a reason from a report, a review or a failing test.
+
+## Release 1.3
+
+Release 1.3 gives both result words the even-parity bit of release 1.2, `PARITY` at bit 29
+(interface note, section Result stream), in the RTL, and builds every layer again on the
+release 1.1 floorplan, outline, pins, grid, spare rule and flow. Nothing else on any port
+changes, and no cycle changes: every bench run sees release 1.1's words in release 1.1's order,
+with bit 29 set by the parity rule.
+
+- **Egress.** The parity is formed where the fields are written, and no XOR tree sits behind
+  the late select. Each spare queue entry stores the parity of its block and slice at push, and
+  each verdict entry keeps the parity of its fields, written at block end and again at resolve.
+  The head entry lives in a head register beside the result register (block, slice, mask, index
+  and the stored bit, with its own valid bit), and the result register loads the spare word from
+  it with a short XOR over the index and head column. The head register loads from the push
+  when the pushed entry becomes the head, from the entry behind the head when the head's last
+  column leaves, and in place on a one-column take. The spare select and the take use its valid
+  bit, and `spare_count` stays for the freeze and `idle` (review row 1 of the release 1.3
+  review). The 32-to-1 read mux and its buffered select now feed only the head register (Core
+  microarchitecture note, section Spare queue and result register).
+- **Verification.** The model computes `PARITY`, and the testbench checks it on every word of
+  every run, against the model and by the parity rule, and checks that `res_data` holds while
+  `res_valid` is low. A new unit bench, `make egress-bench` (`tb/egress_tb.sv`), drives
+  `ra_egress` beside release 1.1's queue with release 1.2's parity (`tb/egress_ref.sv`),
+  compares every output each cycle and every word against an order model, and fails any
+  directed case whose cover count stays zero: a push into an empty queue, a push on the last
+  column's take with one entry left, a push and a take on the head in one cycle, a full queue, a
+  hold by `res_ready` across a head move, an eight-column slice, a verdict resolved at the head,
+  reset in mid-stream, and two seeds of random traffic. `make broken-rtl` shows that each of
+  seven broken RTLs in `tests/broken/` fails the egress bench and the top bench.
+- **Mutants.** The sign-off draw lands on the new logic: a stuck verdict block parity bit was
+  caught by the `collide` run. A control mutant that rewrites one bit of a queue entry's block on
+  every cycle but its push survived the first draw, since no case read an entry from the array
+  while a later block stood at the allocator's output. The queue run gained the `queue_blocks`
+  case for it, which fails that fault, and the fault is kept as `tests/broken/spare_write.patch`.
+- **One design at the head.** CI and `make signoff` no longer apply release 1.2's patches or run
+  its ECO (review row 2). `signoff/manus_ra_parity.toml`, its rows in `signoff/pending` and the
+  patches are gone from the head. The metal-only scripts of release 1.2 that do not depend on
+  parity stay in `eco/` as a documented tool (`eco/README.rst`, integration notes, section
+  Metal-only changes). `res_data[29]` has left the constant-output allowance of
+  `signoff/manus_ra.toml`.
+- **Result register timing.** `flow/result_slack.tcl` times every D pin of the result register
+  at the slow corner in `func` with the 5% derates, and fails under 0.25 ns. CI runs it on the
+  placed database and `make signoff` on the final one with its extraction.
+
+| Figure | Release 1.3 (clean-06) | Release 1.1 (clean-04) |
+|---|---|---|
+| Result register setup, slow, `func`, placed | +1.341 ns (`res_data[3]`, from `res_ready`); parity bit +1.844 ns | (not measured) |
+| Result register setup, slow, `func`, signed off | +1.333 ns (`res_data[3]`, from `res_ready`); parity bit +1.844 ns | (not measured) |
+| Worst setup, `func`, slow / typical / fast | +0.336 / +0.827 / +1.069 ns | +0.243 / +0.908 / +1.121 ns |
+| Worst setup, `shift` and `capture`, slow | +0.311 ns (`apb_paddr[6]` to `u_apb.budget[13]`) | +0.752 ns |
+| Worst hold, every mode, fast | +0.083 ns | +0.079 ns |
+| `ra_egress` alone, Yosys `synth` and ABC on the slow library | 4,815 cells, 102,059 um2, 1,270 flops | 4,505 cells, 97,759 um2, 1,194 flops |
+| Synthesized netlist (`synth_cells`, `logic_cells`, registers) | 41,938; 31,752; 5,943 | 40,308; 30,013; 5,867 |
+| Final standard-cell area (sign-off's `cell_area_um2`), placed cells | 764,318 um2; 44,278 | 750,940 um2; 42,489 |
+
+In the RTL the head register and the stored parity bits are 75 flops (32 entry parity bits,
+8 verdict parity bits and 35 head-register bits), and both syntheses count 76 registers more
+than release 1.1. The egress unit alone grows by 310 cells and 4,300 um2 in a plain Yosys
+synthesis of each file (`synth -flatten`, `dfflibmap` and `abc` on the slow library, run beside
+clean-06), less the logic that wrote each take back into the array. In the flow's own synthesis
+the netlist grows by 1,630 cells, and the final cell area by 13,378 um2 (1.8%), with the ECO's
+buffers and the tree included.
+
+![Routed layout of release 1.3 (`make final-image`), run clean-06](runs/release_1_3_layout.png)
+
+Closed: result parity in every layer with at least 0.25 ns of setup at the result register,
+placed and signed off, every release 1.1 target held, and a clean `make signoff` and
+`--release` with the figures below. Open: see the last section.
 
 ## Release 1.2
 
 Release 1.2 gives both result words an even-parity bit, `PARITY` at bit 29 (interface note,
 section Result stream), as a change to the metal layers alone on the release 1.1 layout. It is
 not signed off: the parity path misses setup at the slow corner by about 3 ns, and the change is
-not metal-only at 120 MHz. The function, the clock and every other target are kept.
+not metal-only at 120 MHz. The function, the clock and every other target are kept. This
+section describes commit 7389b8a: the patches, `signoff/manus_ra_parity.toml` and the `parity-*`
+targets named below are not at the head since release 1.3, and the route, read-back and check
+scripts stay in `eco/` as `metal_route.py`, `metal_read.py` and `metal_check.py`.
 
 - **Function.** The RTL, model and testbench changes are patches in `eco/` that `make` applies
   to copies under `build/parity/src` (`make parity-src`); release 1.1's files are unchanged.
@@ -141,37 +221,38 @@ clean `make signoff` and `--release`, with the figures below. Open: see the last
 
 ## Targets and results
 
-Release 1.1 figures come from run clean-04 (commit 7e0382d), release 1.0 figures from run
-clean-02 (commit b889090), unless the row names another source.
+Release 1.3 figures come from run clean-06 (commit 4355fe2), release 1.1 figures from run
+clean-04 (commit 7e0382d), unless the row names another source. Release 1.0's figures (run
+clean-02, commit b889090) are in `runs/clean.rst`.
 
-| Target | Specification | Release 1.1 (clean-04) | Release 1.0 (clean-02) |
+| Target | Specification | Release 1.3 (clean-06) | Release 1.1 (clean-04) |
 |---|---|---|---|
-| Setup, `func`, slow corner (1.08 V, 125 C) with 5% OCV | 8.333 ns (120 MHz) | +0.243 ns | +0.159 ns |
-| Setup, `func`, typical and fast | no violation | +0.908 ns, +1.121 ns | +0.847 ns, +1.081 ns |
-| Setup, `shift` and `capture` (10 ns), slow, typical, fast | no violation | +0.752, +1.125, +1.338 ns | +0.650, +1.064, +1.298 ns |
-| Hold, `func` and `capture`, slow, typical, fast | no violation, also at fast (1.32 V, -40 C) | +0.159, +0.114, +0.079 ns | +0.077, +0.058, +0.041 ns |
-| Hold, `shift`, slow, typical, fast | clean at both corners | +0.419, +0.203, +0.079 ns | +0.328, +0.217, +0.107 ns |
-| Hold endpoints under 50 ps at the fast corner | (none asked) | none (hold report, every mode) | two SRAM bit-mask inputs of `u_badblock` |
+| Setup, `func`, slow corner (1.08 V, 125 C) with 5% OCV | 8.333 ns (120 MHz) | +0.336 ns | +0.243 ns |
+| Setup, `func`, typical and fast | no violation | +0.827 ns, +1.069 ns | +0.908 ns, +1.121 ns |
+| Setup, `shift` and `capture` (10 ns), slow, typical, fast | no violation | +0.311, +1.044, +1.286 ns | +0.752, +1.125, +1.338 ns |
+| Hold, `func` and `capture`, slow, typical, fast | no violation, also at fast (1.32 V, -40 C) | +0.219, +0.156, +0.083 ns | +0.159, +0.114, +0.079 ns |
+| Hold, `shift`, slow, typical, fast | clean at both corners | +0.410, +0.234, +0.133 ns | +0.419, +0.203, +0.079 ns |
+| Hold endpoints under 50 ps at the fast corner | (none asked) | none (hold report, every mode) | none |
 | `pclk` | 50 MHz, asynchronous to `clk_core` | timed at 20 ns; every crossing passes the crossings check | the same |
 | `test_clk` and stagger | 100 MHz, four groups once per frame, 10 ns apart | timed at 10 ns; groups enabled in turn by the phase counter (shift simulation) | the same |
 | Modes | functional, shift, capture | each timed at slow, typical and fast | the same |
 | Uncertainty | setup 3% of the period, hold 50 ps | 0.25, 0.6 and 0.3 ns setup; 0.05 ns hold (sdc check) | the same |
-| Port budgets | records 3.3 ns, results 3.8 ns, APB 10 ns, scan 4.0 ns | held in the SDC against the mean register arrival; sdc, constrained and clocks checks pass; port register skew 0.295 ns | the same; 0.306 ns |
-| Scan | 16 chains, four per group, lengths within 5% | 16 chains of 366 or 367 flops, no spare flop on a chain; shift simulation passes all 16 on the final netlist | 16 chains of 366 or 367 flops; all 16 pass |
-| Skew within `clk_core` | 0.6 ns | 0.501 ns slow, 0.248 ns fast (project's clock report); the tool's `clock_skew_ns` is 0.667 ns (see below) | 0.549 ns slow, 0.265 ns fast; tool 0.678 ns |
-| Skew within each shift group | 0.6 ns | groups 0 to 3: 0.162, 0.467, 0.167, 0.070 ns slow; 0.090, 0.273, 0.087, 0.054 ns fast | 0.179, 0.447, 0.160, 0.062 ns slow; 0.095, 0.273, 0.084, 0.047 ns fast |
-| Hold buffers | under 8% of cell area | 1.71% (785 cells, 12,819 um2 of 750,940 um2) | 1.72% (777 cells) |
-| Outline | 4:1, 52% utilization | 3,480 x 870 um (4.0, 3.03 mm2); 53.28% with the spares (sign-off's `utilisation_pct`) | the same die; 52.78% |
-| Spare cells | about 1.5% of standard-cell area, within about 150 um of every register | 955 cells, 11,111 um2, 1.48% of the final 750,940 um2; every register within 144.9 um of an island's centre (floorplan check) | none |
-| Pin edges | records north, results and APB south, scan west | as specified (`flow/check_floorplan.py` in CI; `runs/floorplan.png`) | the same |
+| Port budgets | records 3.3 ns, results 3.8 ns, APB 10 ns, scan 4.0 ns | held in the SDC against the mean register arrival; sdc, constrained and clocks checks pass; port register skew 0.332 ns | the same; 0.295 ns |
+| Scan | 16 chains, four per group, lengths within 5% | 16 chains of 371 or 372 flops, no spare flop on a chain; shift simulation passes all 16 on the final netlist | 16 chains of 366 or 367 flops; all 16 pass |
+| Skew within `clk_core` | 0.6 ns | 0.493 ns slow, 0.229 ns fast (project's clock report); the tool's `clock_skew_ns` is 0.856 ns (see below) | 0.501 ns slow, 0.248 ns fast; tool 0.667 ns |
+| Skew within each shift group | 0.6 ns | groups 0 to 3: 0.075, 0.299, 0.185, 0.186 ns slow; 0.046, 0.099, 0.088, 0.093 ns fast | 0.162, 0.467, 0.167, 0.070 ns slow; 0.090, 0.273, 0.087, 0.054 ns fast |
+| Hold buffers | under 8% of cell area | 1.56% (731 cells, 11,937 um2 of 764,318 um2) | 1.71% (785 cells, 12,819 um2 of 750,940 um2) |
+| Outline | 4:1, 52% utilization | 3,480 x 870 um (4.0, 3.03 mm2); 53.74% with the spares (sign-off's `utilisation_pct`) | the same die; 53.28% |
+| Spare cells | about 1.5% of standard-cell area, within about 150 um of every register | 975 cells in 44 islands, 11,344 um2, 1.48% of the final cell area; every register within 147 um of an island's centre (floorplan check) | 955 cells in 43 islands, 11,111 um2, 1.48%; within 144.9 um |
+| Pin edges | records north, results and APB south, scan west | as specified (`flow/check_floorplan.py` in CI; `runs/release_1_3_floorplan.png`) | the same (`runs/floorplan.png`) |
 | Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passes with Metal5 as top signal layer | the same |
-| Static IR, functional peak | 2% at 1.25 times the peak (1.6% at its own power) | 1.14% (13.7 mV, `VSS`) at 80.0 mW over the record stream (9,472 to 88,095 ns), typical corner | 1.07% (12.9 mV) at 73.7 mW over the whole run; 1.13% at 79.9 mW over the record stream (run ir-window-01 on the 1.0 database) |
-| Static IR, shift | the same | 0.39% (4.6 mV) at 24.7 mW, typical corner | 0.40% (4.8 mV) at 24.6 mW |
+| Static IR, functional peak | 2% at 1.25 times the peak (1.6% at its own power) | 1.18% (14.1 mV, `VSS`) at 81.2 mW over the record stream (9,472 to 88,095 ns), typical corner | 1.14% (13.7 mV) at 80.0 mW |
+| Static IR, shift | the same | 0.39% (4.7 mV) at 25.1 mW, typical corner | 0.39% (4.6 mV) at 24.7 mW |
 | Throughput | one record per cycle, stalls only for notices | 61 stall cycles against 63 notice slices (bench `test=workload`) | the same |
 | Verdict latency | at most 270 cycles after a block's last record | 268 cycles at worst over every bench run (notice-edge case of `test=latency`), 265 in `test=workload` | the same |
 | Spares per group | planned 16, accepted 12 to 24 | 24 (`runs/sizing.rst`) | the same |
-| DRC | clean | 0 markers, main and extra rules (862 rules, 1,903 s on 8 threads) | 0 markers, main rules only; the extra rules on the 1.0 database: 0 markers (run drc-extra-01) |
-| LVS, antennas | clean | LVS passes (140,077 instances, 43,027 nets, 222 ports); no antenna violation, 80 diodes | pass; 63 diodes |
+| DRC | clean | 0 markers, main and extra rules (862 rules, 2,279 s on 8 threads) | 0 markers (1,903 s on 8 threads) |
+| LVS, antennas | clean | LVS passes (142,037 instances, 44,847 nets, 222 ports); no antenna violation, 49 diodes | LVS passes (140,077 instances); 80 diodes |
 
 IR, shift hold and the shift simulation are described in `doc/ir_shift_hold.rst`, the clock
 figures in `doc/clock_report.rst`. Every timing figure rests on the kit's characterized SRAM
@@ -180,49 +261,55 @@ leakage, so they are estimates in that part.
 
 ### Worst endpoints
 
-The five worst setup endpoints at the slow corner in `func` (sign-off's setup report, clean-04)
-are all reads of the bad-block table: `u_badblock` `A_DOUT[n]` to `u_block.table_capture[n]`,
-for n = 14 (+0.243 ns), 29 (+0.243 ns), 23 (+0.273 ns), 25 (+0.283 ns) and 24 (+0.286 ns). On the
-worst, the SRAM's clock arrives at 2.635 ns (0.181 ns of it in the ECO's delay buffer on the
-clock pin), the macro's read access takes 6.775 ns of the 8.333 ns period, and 0.712 ns of
-buffered wire and the capture mux take the data from the macro at the east edge to the register;
-the capture clock arrives at 2.481 ns, and the setup time (0.331 ns) and uncertainty (0.25 ns),
-less 0.131 ns of reconvergence pessimism, take the rest. No hold endpoint of any
-mode is under 50 ps at the fast corner: the least is +0.079 ns, a register-to-register path of
-`clk_core` and of `test_clk` (hold report). Release 1.0 had two SRAM inputs under 50 ps; in
-release 1.1 the SRAM inputs hold at least +0.083 ns.
+The five worst setup endpoints at the slow corner in `func` in release 1.3 (sign-off's setup
+report, clean-06) are three reads of the bad-block table, `u_badblock` `A_DOUT[n]` to
+`u_block.table_capture[n]` for n = 27 (+0.336 ns), 17 (+0.344 ns) and 14 (+0.364 ns), the
+output `rec_ready` from `rec_data[53]` (+0.407 ns), and `u_record.tally[215]` from
+`u_alloc.current_free[3]` (+0.407 ns). On the worst, the SRAM's clock arrives at 2.529 ns, the
+macro's read access takes 6.786 ns of the 8.333 ns period and 0.546 ns of buffered wire and the
+capture mux take the data to the register, whose clock arrives at 2.361 ns; the setup time
+(0.336 ns) and uncertainty (0.25 ns), less 0.087 ns of reconvergence pessimism, take the rest.
+The result register's worst D pin has +1.333 ns and the parity bit +1.844 ns, both on the path
+from `res_ready` through the load select (`make result-slack`). The worst `shift` and `capture`
+endpoint is `u_apb.budget[13]` from `apb_paddr[6]` (+0.311 ns), an APB input timed on
+`test_clk`. No hold endpoint of any mode is under 50 ps at the fast corner: the least is
++0.083 ns, the SRAM input `u_count_p0` `B_DIN[2]` behind one hold cell (hold report).
+
+In release 1.1 (clean-04) the five worst were all reads of the bad-block table, n = 14 and 29
+(+0.243 ns), 23 (+0.273 ns), 25 (+0.283 ns) and 24 (+0.286 ns), and the least hold was
++0.079 ns, a register-to-register path of `clk_core` and of `test_clk`.
 
 ## Cell counts
 
-The requirements estimate about 30,000 cells. The counts that compare with it are the same in
-both releases, since the RTL and synthesis are unchanged, except the placed cells:
+The requirements estimate about 30,000 cells. Release 1.3's egress change adds 1,630 cells to
+the synthesized netlist; releases 1.0 and 1.1 share one synthesis.
 
-| Count | Cells | Source |
+| Count | Release 1.3 (clean-06) | Release 1.1 (clean-04) |
 |---|---|---|
-| synthesized netlist, every cell (`synth_cells`) | 40,308 | sign-off, clean-04 and clean-02 |
-| synthesized netlist without buffers, delay cells and ties (`logic_cells`), registers included | 30,013, of which 5,867 registers | sign-off, clean-04 and clean-02 |
-| flow synthesis without the buffers that ABC inserts and the floorplan removes, at `SPARES` = 24 | 30,069 | `runs/sizing.rst` |
-| final placed standard cells (`placed_cells`, fill excluded), release 1.1 | 42,489, of which 955 spare cells | sign-off, clean-04 |
-| final placed standard cells, release 1.0 | 41,304 | sign-off, clean-02 |
+| synthesized netlist, every cell (`synth_cells`) | 41,938 | 40,308 |
+| synthesized netlist without buffers, delay cells and ties (`logic_cells`), registers included | 31,752, of which 5,943 registers | 30,013, of which 5,867 registers |
+| final placed standard cells (`placed_cells`, fill excluded) | 44,278, of which 975 spare cells | 42,489, of which 955 spare cells |
 
-By kind (`flow/cell_counts.py` on the clean-04 database, and as given for clean-02 in release
-1.0):
+The flow synthesis of release 1.1 without the buffers that ABC inserts and the floorplan
+removes, at `SPARES` = 24, gave 30,069 cells (`runs/sizing.rst`). Release 1.0 placed 41,304
+cells (clean-02).
 
-| Kind | Release 1.1 | Release 1.0 |
+By kind (`flow/cell_counts.py` on the final database):
+
+| Kind | Release 1.3 | Release 1.1 |
 |---|---|---|
-| logic gates | 21,727 | 21,729 |
-| flops and latches (the lockup latch included) | 5,868 | 5,868 |
-| repair buffers and inverters (the ECO's SRAM pin buffers included) | 9,525 | 9,395 |
-| clock-tree cells | 1,507 | 1,430 |
-| hold buffers | 785 | 777 |
-| tie cells | 2,042 | 2,042 |
-| antenna diodes | 80 | 63 |
-| spare cells (gates, flops and their tie cells) | 955 | none |
-| total | 42,489 | 41,304 |
+| logic gates | 22,874 | 21,727 |
+| flops and latches (the lockup latch included) | 5,944 | 5,868 |
+| repair buffers and inverters (the ECO's SRAM pin buffers included) | 10,098 | 9,525 |
+| clock-tree cells | 1,566 | 1,507 |
+| hold buffers | 731 | 785 |
+| tie cells | 2,041 | 2,042 |
+| antenna diodes | 49 | 80 |
+| spare cells (gates, flops and their tie cells) | 975 | 955 |
+| total | 44,278 | 42,489 |
 
-The release 1.0 split was counted before `flow/cell_counts.py` existed, and its rule for
-clock-tree cells may differ: the script counts the tree builder's buffers and the ECO's SRAM
-clock delay buffers. The specification's limits set `cells = 60000`, a ceiling at twice the
+The script counts the tree builder's buffers and the ECO's SRAM clock delay buffers as
+clock-tree cells. The specification's limits set `cells = 60000`, a ceiling at twice the
 estimate, and the size check lets the synthesized netlist hold 1.5 times that.
 
 ## Skew figures
@@ -230,24 +317,25 @@ estimate, and the size check lets the synthesized netlist hold 1.5 times that.
 The specification's 0.6 ns applies within `clk_core` in `func` and within each shift group in
 `shift`, at both corners, and the project's clock report measures exactly those sets
 (`doc/clock_report.rst`). The sign-off tool's `clock_skew_ns` is the widest spread of sink
-arrivals over every mode, corner and clock that it times: 0.667 ns in clean-04 and 0.678 ns in
-clean-02. In clean-02 it came from `shift` and `capture` at the slow corner, on `test_clk`
-across all 5,868 sinks of the four groups, the APB registers and the ungated phase counter,
-which the specification does not hold together. The sinks behind the clean-04 figure were not
-traced.
+arrivals over every mode, corner and clock that it times: 0.856 ns in clean-06, 0.667 ns in
+clean-04 and 0.678 ns in clean-02. In clean-06 it is the spread of all `test_clk` sinks at the
+slow corner in `shift` and `capture`, from `u_block.table_capture[17]` (2.850 ns) to the ungated
+shift-phase counter `u_shift_phase.phase[0]` (3.706 ns), read from the sink arrivals of
+sign-off's timing runs. It spans the four groups and the counter, which the specification does
+not hold together; within a group the spread is at most 0.299 ns.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `manus_ra` |
-| `tb/` | self-checking top-level testbench and its make fragment |
+| `tb/` | self-checking top-level testbench, the egress unit bench with its reference, and their make fragments |
 | `model/` | Python reference model, its tests, and the generator of `tests/cases/` |
-| `tests/` | bench cases, the shift simulation, the four-state check and the views' read-back |
+| `tests/` | bench cases, broken RTLs of the egress unit, the shift simulation, the four-state check and the views' read-back |
 | `constraints/` | SDC for the modes `func`, `shift`, `capture` and the flow's own |
 | `flow/` | ORFS settings by stage, Tcl hooks, floorplan, power grid, ECO and view scripts, reports |
-| `eco/` | release 1.2: patches of the RTL, model and testbench, the patched design's `design.json`, and the metal-only ECO scripts with their make fragments |
-| `signoff/` | sign-off configurations of releases 1.1 (`manus_ra.toml`) and 1.2 (`manus_ra_parity.toml`), their shared settings, the specification's locked limits and the open items |
+| `eco/` | scripts for a change in the metal layers alone (route only the changed nets, read back, check), with a make fragment and a usage note |
+| `signoff/` | the sign-off configuration (`manus_ra.toml`), its shared settings, the specification's locked limits and the open items |
 | `doc/` | specification, interface, integration notes, microarchitecture, review table, IR and shift-hold note, clock report |
 | `runs/` | run table, run records, recorded sign-off figures and the layout pictures |
 
@@ -255,7 +343,7 @@ traced.
 
 The project needs the machine's `signoff` command (the sign-off tool; only its SIGNOFF PASS
 signs the design off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with the
-built-in slang front end, Verilator 5, Icarus Verilog, KLayout, GNU make, Python 3 with pytest,
+built-in slang front end, Verilator 5, Icarus Verilog, KLayout, GNU make, GNU patch, Python 3 with pytest,
 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Test
@@ -264,75 +352,80 @@ and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 make test
 ```
 
-This is what CI runs (`.ci/run`): the model's unit tests on the release 1.1 and the patched
-release 1.2 model, a check that `tests/cases/` equals what the model generates, the four-state
-check, `signoff run --only lock,design,bench,mutants,coverage` of both `signoff/manus_ra.toml`
-and `signoff/manus_ra_parity.toml`, synthesis, floorplan and placement, the floorplan check, the
-shift simulation on the placed netlist, and `signoff run --early` on the placed database
-(24 minutes at d922327, on a machine that was running a clean run beside it). Build
-results go to `build/`, which may be a link to a cache folder.
+This is what CI runs (`.ci/run`): the model's unit tests, a check that `tests/cases/` equals
+what the model generates, the egress unit bench, the broken RTLs against the egress and top
+benches, the four-state check, `signoff run --only lock,design,bench,mutants,coverage`,
+synthesis, floorplan and placement, the floorplan check, the result register's setup on the
+placed database, the shift simulation on the placed netlist, and `signoff run --early` on the
+placed database (23 minutes at 4355fe2, beside a clean run and a sign-off run). Build results go to
+`build/`, which may be a link to a cache folder.
 
-Other targets: `make bench` (all testbench runs), `make synth`, `make floorplan`, `make place`,
-`make cts`, `make route`, `make final` (GDS included), `make eco` (the timing and electrical
-ECO on the routed database, which gives the final database), `make shift-sim` (every chain on the
-final netlist), `make xcheck` (four-state reset check), `make clock-report` (skew, insertion
-and hold-buffer share), `make hold-report` (hold by path class), `make views` (GDS, LEF,
-Liberty with supply pins and SPEF per corner, netlist, chain description, spare-cell inventory,
-SDC per mode, with a read-back check),
-`make floorplan-image`, the release 1.2 targets `make parity-src`, `make parity-bench`,
-`make parity-synth`, `make parity` (the metal-only ECO), `make parity-timing`,
-`make parity-checks` (the project's own checks and views on the ECO database, in
-`build/parity`) and `make parity-image`, and `make signoff`, which builds everything and runs
-the sign-off tool on both releases and workloads and the project's own checks (91 minutes on 8 threads in clean-04, of which
-the DRC deck with its extra rules took 32). `flow/cell_counts.py` counts the placed cells of a
-database by kind (`openroad -python -exit flow/cell_counts.py --odb DB`).
+Other targets: `make bench` (all testbench runs), `make egress-bench`, `make broken-rtl`,
+`make egress-ref-check` (that `tb/egress_ref.sv` is release 1.1's queue with release 1.2's
+parity patch, read from those commits, so it needs the repository's history), `make synth`,
+`make floorplan`, `make place`, `make cts`, `make route`, `make final` (GDS included),
+`make eco` (the timing and electrical ECO on the routed database, which gives the final
+database), `make result-slack-place` and `make result-slack` (the result register's setup,
+placed and final), `make shift-sim` (every chain on the final netlist), `make xcheck`
+(four-state reset check), `make clock-report` (skew, insertion and hold-buffer share),
+`make hold-report` (hold by path class), `make views` (GDS, LEF, Liberty with supply pins and
+SPEF per corner, netlist, chain description, spare-cell inventory, SDC per mode, with a
+read-back check), `make floorplan-image`, and `make signoff`, which builds everything and runs
+the sign-off tool on both workloads and the project's own checks (104 minutes on 8 threads in
+clean-06, beside other runs, of which the DRC deck with its extra rules took 38).
+`flow/cell_counts.py` counts the placed cells of a database by kind
+(`openroad -python -exit flow/cell_counts.py --odb DB`). A change in the metal layers alone
+uses the scripts in `eco/` (`eco/README.rst`).
 
 ## Open items
 
-- Release 1.2 is blocked and not signed off. The parity path misses setup at the slow corner
-  (-3.127 ns in `func`, -1.511 ns in `shift` and `capture`, run clean-05), since the loaded
-  word reaches the taps 5.1 to 6.4 ns after the clock and three choices of taps and tree missed
-  by 2.9 to 3.8 ns (`runs/parity.rst`). The three items stand in `signoff/pending`.
-- On the release 1.2 database three rerouted nets break the antenna rule (ratios 209 to 290
-  against 200) and the tap of bit 23 carries a ninth load (fanout limit 8). Both stand in
-  `signoff/pending`; the patch checks neither, and neither fix was run.
-- `runs/signoff.csv` has no figures of `manus_ra_parity`, so its `record` check errors; they
-  would be recorded once the release can be signed off. `signoff run
-  signoff/manus_ra_parity.toml --release` fails on the open items.
-- Release 1.2 changes Metal5 and Via4 as well as Metal1 to Metal4 and Via1 to Via3, because
-  seven of the patch's nets and one released net had Metal5 wires in release 1.1.
-- In clean-05 the release 1.2 stage was stopped and run again at commit f2a0cf4 on the same
-  build with `make signoff-parity`, after the first build's marker loop did not converge.
-  Commit 7389b8a changes documents, `signoff/pending` and the summary lines of
-  `eco/parity_timing.tcl`, which `make parity` names as an input, so `make` at 7389b8a repeats
-  the ECO; that rebuild has not been run.
-- No mutant of the draw landed on the parity logic. Three broken RTLs (odd parity, parity
-  recomputed on an empty load, parity recomputed every cycle) each failed every patched bench
-  run, and stand in for it.
-- The interface note now also states that `res_data` keeps the last word while `res_valid` is
-  low. Every release behaves so, and the patched testbench checks it.
+- The sign-off draw of mutants on the release 1.3 RTL leaves release 1.1's survivors, four of
+  the full draw and one control, believed unobservable: an SRAM read enable held on, two
+  registers without reset that are reloaded within every reset, an R0 hold term that the pin
+  gate makes redundant, and the die-start clear of the S7 pool stage, which the drain leaves
+  empty. A control mutant of the new egress logic (a queue entry's block bit rewritten on every
+  cycle but its push) survived the first draw and is caught since the `queue_blocks` case.
+- `make broken-rtl` asks each broken RTL to fail the egress bench and at least one run of the
+  top bench. The top bench's `workload` run passes `spare_write.patch`, which only the `queue`
+  run fails, and before the queue case was extended no queue case had a verdict with an odd
+  count of retired and late planes, so the `queue` run passed `resolve_parity.patch`.
+- The egress bench's reference (`tb/egress_ref.sv`) is release 1.1's queue with release 1.2's
+  parity patch, so a fault that both share would pass it; the order model and the top bench
+  check the words independently. `make egress-ref-check` reads the two commits from the
+  repository's history and is not part of CI.
+- Setup in `shift` and `capture` fell from +0.752 ns to +0.311 ns. The worst path is the APB
+  address input `apb_paddr[6]`, timed on `test_clk` in those modes with a 4.0 ns input delay,
+  through three hold delay cells that the flow put on that input, to `u_apb.budget[13]`. It
+  passes, and was not traced further.
+- Release 1.2 is blocked and not signed off (its section above), and its misses stand in its
+  own commit: the parity path missed setup by 3.127 ns in `func` and 1.511 ns in `shift` and
+  `capture` (run clean-05), three rerouted nets broke the antenna rule (ratios 209 to 290), the
+  tap of bit 23 carried a ninth load, `runs/signoff.csv` had no `manus_ra_parity` figures, and
+  its `--release` failed. It changed Metal5 and Via4 as well as Metal1 to Metal4 and Via1 to
+  Via3. A rebuild at 7389b8a, which repeats the ECO because that commit changed the summary
+  lines of `eco/parity_timing.tcl`, has not been run.
+- The metal-only scripts in `eco/` were renamed and made independent of parity in release 1.3
+  and have not been run since (`eco/README.rst` gives their known limits).
 - The kit's density rules are not enabled (`[decks] density`), so they have not been run; the
   block has filler cells but no metal or Activ fill.
 - `signoff run --release` leaves out the kit's extra DRC rules for a release of over 10,000
   cells, as the tool documents; they are run by the `signoff run` of every `make signoff`
   (clean-04: 862 rules, no marker).
 - A spare flop's nearest clock leaf with a free load can be far away, because the tree builder
-  fills most leaves to the fanout limit of 8: on the clean-04 layout the median distance is
+  fills most leaves to the fanout limit of 8: on the clean-04 layout (release 1.1; not measured
+  again on release 1.3) the median distance is
   68 um, 18 of the 48 spare flops have theirs more than 150 um away, and the farthest 609 um
   (inventory of `make views`). A fix there takes the longer clock wire or moves a register
   between leaves, and must be timed.
 - The spare flops' `CLK`, `RESET_B`, `SCE`, `SCD` and `D` pins are tied low, so a flop used by a
   fix must have each pin cut from its tie in metal; the release does not include a patch script
   or a frozen-layer check for such a fix.
-- Utilization moved from 52.78% to 53.28% with the spares and the ECO's pin buffers; the die is
-  unchanged.
-- Four mutants of the full draw survive and are believed unobservable: an SRAM read enable held
-  on, two registers without reset that are reloaded within every reset, and an R0 hold term
-  that the pin gate makes redundant. One control mutant survives for the same kind of reason
-  (the die-start clear of the S7 pool stage, which the drain leaves empty).
-- The ECO moves 32 SRAM pin buffers into the macro halos, where the placer does not put cells,
+- Utilization moved from 52.78% (release 1.0) to 53.28% (1.1) with the spares and the ECO's
+  pin buffers, and to 53.74% (1.3) with the egress change; the die is unchanged.
+- The ECO moves SRAM pin buffers into the macro halos, where the placer does not put cells,
   and cuts the halo blockage around each; the first trial of that step broke NW.b between two
-  such buffers one site apart, and the slots were spaced to clear it (clean-04 passes DRC).
-  One buffer more than 60 um away found no free slot and stays where the placer put it.
+  such buffers one site apart, and the slots were spaced to clear it. In release 1.1 (clean-04)
+  it moved 32, and in release 1.3 30 of 31; one buffer more than 60 um away found no free slot
+  in each and stays where the placer put it. Both pass DRC.
   The ECO still routes every net again, which moves each routed wire; its margins rest on the
   growth measured in clean-03.
