@@ -260,3 +260,14 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - 0 (extra rules included)
      - 764,318
      - ``clean.rst``, ``release_1_3.rst``
+   * - clean-07
+     - 7389b8a
+     - ``make signoff`` from a clean checkout of release 1.2; release 1.1 SIGNOFF PASS,
+       release 1.2 SIGNOFF FAIL (electrical, record; antenna and slack open)
+     - -2.930 (sign-off, parity flop); +0.243 (release 1.1)
+     - not read
+     - +0.079 (fast)
+     - 0
+     - 0 (extra rules included)
+     - 750,940
+     - ``clean.rst``

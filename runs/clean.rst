@@ -449,3 +449,32 @@ figures and targets are in ``release_1_3.rst``.
 ``make signoff`` on 6 threads, also passed::
 
     SIGNOFF PASS manus_ra: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+clean-07 (commit 7389b8a): release 1.2 rebuilt
+----------------------------------------------
+
+Clean-07 cloned the repository beside the working tree, checked out ``7389b8a``, linked
+``build/`` to an empty cache folder and ran ``make signoff JOBS=8 NUM_CORES=8``, which builds
+release 1.1, repeats the release 1.2 ECO on it and signs off both side by side. It ran beside
+clean-06's last checks and its ``--release`` run.
+
+Release 1.1 was signed off again with clean-04's figures (setup +0.243 ns, hold +0.079 ns,
+750,940 um2, 80.0 mW)::
+
+    SIGNOFF PASS manus_ra: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.2 failed as recorded in clean-05, with the open items of that commit::
+
+    FAIL  electrical   19 of 28 items passed, 170 s
+            fail fanout/shift/slow_1p08V_125C: 1 pins over; worst place18268/X 9 (at most 8)
+    OPEN  slack        54 of 57 items passed, 171 s
+    OPEN  antenna      0 of 1 items passed, 64 s
+    PASS  drc          3 of 3 items passed, 1954 s
+    SIGNOFF FAIL manus_ra_parity (not signed off): 27 passed; failed: electrical, record; open: antenna, slack; not applicable: rebuilt, levels, faults
+
+The ECO repeated at this commit routed the patch differently from clean-05, whose release 1.2
+stage had been stopped and run again on the same build. The parity flop missed setup by
+2.930 ns in ``func`` and 1.313 ns in ``shift`` and ``capture`` (clean-05: 3.127 and 1.511 ns). The
+ninth load on the tap of bit 23 fails the fanout limit in every mode; the pending row of that
+commit names ``fanout/func/*`` only, so the ``shift`` and ``capture`` items fail rather than stay
+open. ``runs/signoff.csv`` at that commit has no ``manus_ra_parity`` figures, so ``record`` fails.

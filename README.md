@@ -26,8 +26,9 @@ is blocked.** No choice of taps and tree made of the release 1.1 spares met setu
 three attempts missed by 2.9 to 3.8 ns at the slow corner (`runs/parity.rst`). Its ECO database
 was built and signed off by run clean-05 at commit f2a0cf4, with the verdict and misses given in
 its section below. It is built from a clean checkout of 7389b8a with `make signoff`
-(`JOBS=8 NUM_CORES=8`), which builds release 1.1 and the ECO on it and signs off both; that
-rebuild at 7389b8a itself has not been run (see the open items).
+(`JOBS=8 NUM_CORES=8`), which builds release 1.1 and the ECO on it and signs off both. Run
+clean-07 did so: release 1.1 was signed off again with clean-04's figures, and release 1.2 gave
+SIGNOFF FAIL with its known misses (`runs/clean.rst`).
 
 **Release 1.1 is commit 7e0382d, and the design is signed off.** One `make signoff` from a
 clean checkout of that commit (run clean-04, `runs/clean.rst`) gives SIGNOFF PASS on both
@@ -402,8 +403,10 @@ uses the scripts in `eco/` (`eco/README.rst`).
   `capture` (run clean-05), three rerouted nets broke the antenna rule (ratios 209 to 290), the
   tap of bit 23 carried a ninth load, `runs/signoff.csv` had no `manus_ra_parity` figures, and
   its `--release` failed. It changed Metal5 and Via4 as well as Metal1 to Metal4 and Via1 to
-  Via3. A rebuild at 7389b8a, which repeats the ECO because that commit changed the summary
-  lines of `eco/parity_timing.tcl`, has not been run.
+  Via3. The rebuild at 7389b8a (clean-07) repeated the ECO and missed setup by 2.930 ns in
+  `func` and 1.313 ns in `shift` and `capture`, and its `electrical` check failed because the
+  ninth load on the tap of bit 23 also breaks the fanout limit in `shift` and `capture`, which
+  the pending row of that commit (`fanout/func/*`) does not name.
 - The metal-only scripts in `eco/` were renamed and made independent of parity in release 1.3
   and have not been run since (`eco/README.rst` gives their known limits).
 - The kit's density rules are not enabled (`[decks] density`), so they have not been run; the
