@@ -32,6 +32,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 # The slang front end reads the SystemVerilog as the simulators and sign-off do.
 export SYNTH_HDL_FRONTEND = slang
+# Own script, for the clock gates ahead of the flop mapping.
+export SYNTH_SCRIPT = $(MANUS_FLOW_DIR)/synth.tcl
 export SDC_FILE = $(MANUS_FLOW_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 # The area script maps for delay on this kit and gave faster logic than the

@@ -18,8 +18,41 @@ FLOOR_FILES = flow/config.mk flow/floorplan.py flow/pdn.tcl flow/make_tracks.tcl
 # SYNTHESIS
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-$(FLOW_RESULTS)/1_synth.odb: $(RTL_FILES) constraints/manus_ra_flow.sdc
+$(FLOW_RESULTS)/1_synth.odb: $(RTL_FILES) constraints/manus_ra_flow.sdc flow/synth.tcl flow/clock_gates.py flow/clock_gates.tsv
+	rm -f $(FLOW_RESULTS)/1_*
 	$(ORFS) synth
+
+# CLOCK-GATE ACTIVITY
+# The workload runs on the synthesized banks before gating, with an observer on each bank's
+# enable, and the table of gated banks is written again. The first run only finds the
+# record-stream window.
+GATE_BUILD = $(BUILD)/gates
+GATE_BANKS = $(FLOW_RESULTS)/clock_gates/banks.json
+
+.PHONY: gate-activity gate-check gate-table
+gate-activity: $(FLOW_RESULTS)/1_synth.odb
+	mkdir -p $(GATE_BUILD)
+	$(PYTHON) flow/clock_gates.py observe --design $(GATE_BANKS) --out $(GATE_BUILD)/observed.json \
+	  --map $(GATE_BUILD)/banks.map
+	yosys -q -p "read_json $(GATE_BUILD)/observed.json; hierarchy -top manus_ra; write_verilog -noattr $(GATE_BUILD)/observed.v"
+	verilator $(BENCH_FLAGS) -Mdir $(GATE_BUILD)/obj $(BENCH_MODELS) flow/bank_observer.v $(GATE_BUILD)/observed.v \
+	  tb/manus_ra_tb.sv > $(GATE_BUILD)/build.log 2>&1 || { tail -30 $(GATE_BUILD)/build.log; exit 1; }
+	$(GATE_BUILD)/obj/Vmanus_ra_tb +test=workload +period_ns=$(BENCH_PERIOD_NS) +window_from_ns=0 +window_to_ns=0 \
+	  > $(GATE_BUILD)/window.log 2>&1
+	grep -q '^BENCH PASS' $(GATE_BUILD)/window.log
+	from=$$(awk '/^FIGURE workload_start_ns/ {print $$3}' $(GATE_BUILD)/window.log); \
+	to=$$(awk '/^FIGURE workload_end_ns/ {print $$3}' $(GATE_BUILD)/window.log); \
+	$(GATE_BUILD)/obj/Vmanus_ra_tb +test=workload +period_ns=$(BENCH_PERIOD_NS) +window_from_ns=$$from \
+	  +window_to_ns=$$to > $(GATE_BUILD)/workload.log 2>&1
+	grep -q '^BENCH PASS' $(GATE_BUILD)/workload.log
+	$(PYTHON) flow/clock_gates.py table --log $(GATE_BUILD)/workload.log --map $(GATE_BUILD)/banks.map \
+	  --out $(GATE_BUILD)/clock_gates.tsv
+
+gate-check: gate-activity
+	diff flow/clock_gates.tsv $(GATE_BUILD)/clock_gates.tsv
+
+gate-table: gate-activity
+	cp $(GATE_BUILD)/clock_gates.tsv flow/clock_gates.tsv
 
 # FLOORPLAN
 # Macros, halos and pins come from floorplan.py in place of the flow's macro
@@ -123,13 +156,13 @@ $(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb
 result-slack-place: $(FLOW_RESULTS)/3_place.odb
 	MANUS_PROJECT=$(CURDIR) MANUS_DB=$< openroad -exit -no_init flow/result_slack.tcl \
 	  > $(FLOW_BUILD)/result_slack_place.log 2>&1; status=$$?; \
-	grep -E '^(ok|FAIL|result register|parity bit|parasitics)' $(FLOW_BUILD)/result_slack_place.log; \
+	grep -E '^(ok|FAIL|result register|parity bit|result gate|parasitics)' $(FLOW_BUILD)/result_slack_place.log; \
 	exit $$status
 
 result-slack: $(FINAL_RESULTS)/6_final.odb
 	MANUS_PROJECT=$(CURDIR) MANUS_DB=$< MANUS_SPEF=$(FINAL_RESULTS)/eco_after_slow.spef \
 	  openroad -exit -no_init flow/result_slack.tcl > $(FLOW_BUILD)/result_slack_final.log 2>&1; status=$$?; \
-	grep -E '^(ok|FAIL|result register|parity bit|parasitics)' $(FLOW_BUILD)/result_slack_final.log; \
+	grep -E '^(ok|FAIL|result register|parity bit|result gate|parasitics)' $(FLOW_BUILD)/result_slack_final.log; \
 	exit $$status
 
 shift-sim: $(FINAL_RESULTS)/6_final.odb

@@ -84,9 +84,49 @@ report_checks -to [get_pins [get_full_name [lindex $endpoints 0]]] -path_delay m
 report_checks -to $worst_name -path_delay max -fields {slew cap fanout} -digits 3
 report_checks -through [get_pins u_egress.res_data*29*/D] -path_delay max -fields {slew cap fanout} -digits 3
 
+# RESULT REGISTER GATE
+# res_ready reaches the enable of the register's clock gate, which sees the clock ahead of the
+# register by its own subtree.
+set gates {}
+foreach pin $endpoints {
+  set clock_pin [get_pins [file dirname [get_full_name $pin]]/CLK]
+  set net [[sta::sta_to_db_pin $clock_pin] getNet]
+  for {set level 0} {$level < 20} {incr level} {
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  if {$master eq "sg13g2_slgcp_1" && [string match clock_gate_* [$inst getName]]} {
+    dict set gates [$inst getName] 1
+  }
+}
+set gate_slack 1e9
+foreach gate [dict keys $gates] {
+  set path [find_timing_paths -to [get_pins $gate/GATE] -path_delay max -group_path_count 1]
+  if {[llength $path] != 1} {
+    fail "no setup check on $gate/GATE"
+  }
+  set slack [get_property $path slack]
+  if {$slack < $gate_slack} {
+    set gate_slack $slack
+    set gate_name $gate
+  }
+}
+if {[dict size $gates] > 0} {
+  report_checks -to [get_pins $gate_name/GATE] -path_delay max -fields {slew cap fanout} -digits 3
+}
+
 puts [format "result register: worst setup %.3f ns at %s" $worst_slack $worst_name]
 puts [format "parity bit: setup %.3f ns" $parity_slack]
-if {$worst_slack < $margin || $parity_slack < $margin} {
-  fail [format "result register setup under %.3f ns" $margin]
+if {[dict size $gates] > 0} {
+  puts [format "result gate: %d gates, worst enable setup %.3f ns at %s/GATE" [dict size $gates] $gate_slack $gate_name]
+} else {
+  puts "result gate: none, the register is ungated"
 }
-puts [format "ok  every result register D pin has at least %.3f ns" $margin]
+if {$worst_slack < $margin || $parity_slack < $margin || $gate_slack < $margin} {
+  fail [format "result register or its gate's enable under %.3f ns" $margin]
+}
+puts [format "ok  every result register D pin and gate enable has at least %.3f ns" $margin]

@@ -53,3 +53,24 @@ foreach inst [$block getInsts] {
 set units [expr {[$block getDbUnitsPerMicron] ** 2}]
 puts [format "Scan replacement: %d flops, cell area %.0f um2 -> %.0f um2" \
   $replaced [expr {$plain_area / $units}] [expr {$scan_area / $units}]]
+
+# FUNCTIONAL CLOCK GATES
+# Synthesis ties the test enable of its gates low. Joined to scan_en, every functional gate is
+# open in shift, and each register then pulses only in its group's phase. The group gates keep
+# their test enable low, since they make the stagger.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![string match clock_gate_* [$inst getName]]} {
+    continue
+  }
+  set pin [$inst findITerm SCE]
+  set tie_net [$pin getNet]
+  $pin disconnect
+  $pin connect $scan_enable
+  incr gates
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbNet_destroy $tie_net
+  }
+}
+puts "Functional clock gates on scan_en: $gates"

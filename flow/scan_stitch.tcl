@@ -33,12 +33,36 @@ for {set group 0} {$group < 4} {incr group} {
 }
 set core_clocks [lmap group {0 1 2 3} {set core_clock($group)}]
 
+# A register's clock comes from a group gate, directly or through one functional gate.
+proc functional_gate {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match clock_gate_* [$inst getName]]} {
+    return $inst
+  }
+  return ""
+}
+
 set flops {}
+set functional_gates {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
   }
   set clock [[$inst findITerm CLK] getNet]
+  set gate [functional_gate $clock]
+  set gate_of($inst) $gate
+  if {$gate ne ""} {
+    if {![info exists gate_flops($gate)]} {
+      lappend functional_gates $gate
+      set gate_flops($gate) {}
+    }
+    lappend gate_flops($gate) $inst
+    set clock [[$gate findITerm CLK] getNet]
+  }
   if {$clock eq $apb_clock} {
     set domain($inst) apb
   } elseif {$clock in $core_clocks} {
@@ -121,10 +145,12 @@ foreach unit [lsort -integer -index 0 $core_units] {
 for {set group 0} {$group < 4} {incr group} {
   foreach unit $units_of($group) {
     foreach inst [lindex $unit 2] {
-      set clock_pin [$inst findITerm CLK]
-      $clock_pin disconnect
-      $clock_pin connect $core_clock($group)
       set group_of($inst) $group
+      if {$gate_of($inst) eq ""} {
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $core_clock($group)
+      }
     }
   }
 }
@@ -133,6 +159,91 @@ foreach unit $apb_units {
     set group_of($inst) 1
   }
 }
+
+# FUNCTIONAL GATE CLONES
+# A gate is cloned for every shift group that its registers fall in, and again wherever they
+# spread over more than 300 um, so that no gated bank spans two groups. Each clone takes its
+# group gate's clock and sits at the centre of its registers.
+set spread_limit [expr {300 * $units}]
+proc centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [location $inst] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# Splits a list of {x y inst} at the median of its longer side until each part spans at most
+# the limit, as the sum of its width and height.
+proc split_spread {members limit} {
+  set xs [lmap member $members {lindex $member 0}]
+  set ys [lmap member $members {lindex $member 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $limit || [llength $members] < 2} {
+    return [list [lmap member $members {lindex $member 2}]]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_spread [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_spread [lrange $sorted $half end] $limit]]
+}
+
+set clones 0
+foreach gate $functional_gates {
+  set parts {}
+  foreach group {0 1 2 3} {
+    set members {}
+    foreach inst $gate_flops($gate) {
+      if {$group_of($inst) == $group} {
+        lappend members [list {*}[location $inst] $inst]
+      }
+    }
+    if {[llength $members] > 0} {
+      foreach part [split_spread $members $spread_limit] {
+        lappend parts [list $group $part]
+      }
+    }
+  }
+
+  set index 0
+  foreach entry $parts {
+    lassign $entry group members
+    if {$index == 0} {
+      set cell $gate
+      set gated_net [[$gate findITerm GCLK] getNet]
+    } else {
+      set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+      foreach pin {GATE SCE} {
+        [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set gated_net [odb::dbNet_create $block "[$gate getName]_${index}_gclk"]
+      [$cell findITerm GCLK] connect $gated_net
+      foreach inst $members {
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $gated_net
+      }
+      incr clones
+    }
+    if {$domain([lindex $members 0]) eq "core"} {
+      set clock_pin [$cell findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $core_clock($group)
+    } elseif {$index > 0} {
+      [$cell findITerm CLK] connect $apb_clock
+    }
+    lassign [centre $members] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "Functional clock gates: [llength $functional_gates], clones: $clones"
 
 # GROUP GATES
 # The gates are placed here for the first time, and again by the same script

@@ -20,3 +20,9 @@ what = "constant_output"
 names = ["res_data[28]"]
 reason = "bits 29:28 are zero in both result words (Manus-RA interface note, result words)"
 
+
+# POWER
+# Release 1.4 target: functional power over the record stream, 16% under release 1.3's 81.2 mW.
+[[goal]]
+figure = "power_mw"
+max = 68.0
