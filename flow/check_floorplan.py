@@ -19,6 +19,7 @@ CHAIN_SPREAD = 0.05
 GATE_SLACK = 0.15
 SPARE_SHARE = (1.0, 2.0)
 SPARE_REACH = 150.0
+GATE_REACH = 300.0
 SPARE_KINDS = {"sg13g2_inv_1", "sg13g2_buf_2", "sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_and2_1",
                "sg13g2_or2_1", "sg13g2_xor2_1", "sg13g2_xnor2_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1",
                "sg13g2_mux2_1", "sg13g2_sdfrbpq_1", "sg13g2_tielo"}
@@ -31,6 +32,9 @@ SIDES = [
     (r"res_.*|apb_.*|pclk|presetn", "south"),
     (r"scan_.*|test_.*", "west"),
 ]
+
+GROUP_GATE = re.compile(r"(u_core_gate\d|u_apb_gate)\.")
+CLONE = re.compile(r"(.*clock_gate_\d+)_\d+$")
 
 failures = []
 
@@ -74,20 +78,36 @@ def driver(net):
     return None
 
 
-def clock_source(inst):
-    # Follow a clock pin up through the tree's buffers to its group gate.
+def clock_path(inst):
+    # Follow a clock pin up through the tree's buffers and any functional gate to its group
+    # gate. Returns the group gate's prefix (None where the walk ends elsewhere) and the
+    # functional gates passed, nearest first.
     net = inst.findITerm("CLK").getNet()
+    passed = []
     for _ in range(64):
         source = driver(net) if net else None
         if source is None:
-            return None
+            return None, passed
         if source.getMaster().getName().startswith("sg13g2_slgcp"):
-            return source.getName().split(".")[0]
+            if GROUP_GATE.match(source.getName()):
+                return source.getName().split(".")[0], passed
+            passed.append(source)
+            net = source.findITerm("CLK").getNet()
+            continue
         inputs = [iterm for iterm in source.getITerms() if iterm.isInputSignal()]
-        if not re.match(r"sg13g2_(buf|inv)", source.getMaster().getName()) or len(inputs) != 1:
-            return None
+        if not re.match(r"sg13g2_(buf|inv|dlygate)", source.getMaster().getName()) or len(inputs) != 1:
+            return None, passed
         net = inputs[0].getNet()
-    return None
+    return None, passed
+
+
+def clock_source(inst):
+    return clock_path(inst)[0]
+
+
+def location(inst, units):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2 / units, (box.yMin() + box.yMax()) / 2 / units
 
 
 def trace_chain(block, index):
@@ -310,12 +330,14 @@ def main():
     # SCAN CHAINS
     scan_flops = [inst for inst in kept if inst.getMaster().getName().startswith("sg13g2_sdf")
                   and not inst.getName().startswith("spare_")]
+    chain_group = {}
     if not scan_flops:
         check(False, "scan flops inserted")
     else:
         lengths = []
         for index in range(CHAINS):
             flops, latches = trace_chain(block, index)
+            chain_group.update((inst.getName(), index // 4) for inst in flops)
             check(bool(flops), f"chain {index} runs from scan_in to scan_out ({len(flops)} flops)")
             if not flops:
                 continue
@@ -351,6 +373,54 @@ def main():
             centre = (gate.getBBox().xMin() + gate.getBBox().xMax()) / 2
             offset = abs(centre - middle) / (high - low)
             check(offset < GATE_SLACK, f"u_core_gate{group} at the centre of its quarter ({100 * offset:.0f}% of its width off)")
+
+    # FUNCTIONAL GATES
+    # A gate and each of its clones must serve one shift group, on its group gate's tree, and sit
+    # near its registers, since the stitch places every clone at the centre of its flops.
+    gates = [inst for inst in kept if inst.getMaster().getName().startswith("sg13g2_slgcp")
+             and not GROUP_GATE.match(inst.getName())]
+    clones = [inst for inst in gates if CLONE.match(inst.getName())]
+    origins = {CLONE.match(inst.getName()).group(1) if CLONE.match(inst.getName()) else inst.getName() for inst in gates}
+    registers = {}
+    doubled = []
+    for inst in kept:
+        if not re.match(r"sg13g2_s?dfrbp", inst.getMaster().getName()) or inst.getName().startswith("spare_"):
+            continue
+        _, passed = clock_path(inst)
+        if len(passed) > 1:
+            doubled.append(inst.getName())
+        if passed:
+            registers.setdefault(passed[0].getName(), []).append(inst)
+    print(f"      {len(gates)} functional gates from {len(origins)} synthesized gates, {len(clones)} of them clones, "
+          f"{sum(len(flops) for flops in registers.values())} gated registers")
+    check(not doubled, f"every register behind at most one functional gate ({len(doubled)} not"
+          f"{': ' + doubled[0] if doubled else ''})")
+    spanning, far, idle = [], [], []
+    worst, worst_name = 0.0, ""
+    for gate in gates:
+        flops = registers.get(gate.getName(), [])
+        if not flops:
+            idle.append(gate.getName())
+            continue
+        tree, _ = clock_path(gate)
+        groups = {chain_group[inst.getName()] for inst in flops if inst.getName() in chain_group}
+        if tree:
+            groups.add(1 if tree == "u_apb_gate" else int(tree[-1]))
+        if len(groups) != 1:
+            spanning.append(f"{gate.getName()} in groups {sorted(groups)}")
+        points = [location(inst, units) for inst in flops]
+        middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        x, y = location(gate, units)
+        distance = abs(x - middle[0]) + abs(y - middle[1])
+        if distance > GATE_REACH:
+            far.append(gate.getName())
+        if distance > worst:
+            worst, worst_name = distance, gate.getName()
+    check(not spanning, f"every functional gate serves one shift group on its group gate's tree ({len(spanning)} not"
+          f"{': ' + spanning[0] if spanning else ''})")
+    check(not far, f"every functional gate within {GATE_REACH:.0f} um (Manhattan) of its registers' centre, "
+          f"worst {worst:.0f} um{' (' + worst_name + ')' if worst_name else ''}, {len(far)} beyond")
+    check(not idle, f"every functional gate clocks a register ({len(idle)} not{': ' + idle[0] if idle else ''})")
 
     print(f"{len(failures)} failures")
     sys.exit(1 if failures else 0)

@@ -1,6 +1,7 @@
 # Hold slack by path class and the worst hold endpoints of a routed database, at one corner and
 # mode: openroad -exit -no_init flow/hold_report.tcl with MANUS_PROJECT, MANUS_DB, MANUS_SPEF
-# (that corner's parasitics), MANUS_CORNER (slow or fast) and MANUS_MODE (func, shift or capture).
+# (that corner's parasitics; without it they are estimated from placement), MANUS_CORNER (slow
+# or fast) and MANUS_MODE (func, shift or capture).
 
 set margin 0.05
 set worst_count 10
@@ -11,7 +12,7 @@ proc fail {message} {
 }
 
 # INPUTS
-foreach name {MANUS_PROJECT MANUS_DB MANUS_SPEF MANUS_CORNER MANUS_MODE} {
+foreach name {MANUS_PROJECT MANUS_DB MANUS_CORNER MANUS_MODE} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
@@ -25,7 +26,11 @@ if {$mode ni {func shift capture}} {
   fail "mode $mode is not func, shift or capture"
 }
 set sdc $::env(MANUS_PROJECT)/constraints/manus_ra_$mode.sdc
-foreach file [list $::env(MANUS_DB) $::env(MANUS_SPEF) $sdc] {
+set files [list $::env(MANUS_DB) $sdc]
+if {[info exists ::env(MANUS_SPEF)]} {
+  lappend files $::env(MANUS_SPEF)
+}
+foreach file $files {
   if {![file exists $file]} {
     fail "$file is missing"
   }
@@ -46,51 +51,88 @@ foreach macro {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist R
 # Parasitics go in ahead of the SDC because at_mean_arrival picks its reference register from
 # the propagated tree, as sign-off does.
 read_db $::env(MANUS_DB)
-read_spef $::env(MANUS_SPEF)
-puts "parasitics: $::env(MANUS_SPEF)"
+if {[info exists ::env(MANUS_SPEF)]} {
+  read_spef $::env(MANUS_SPEF)
+  puts "parasitics: $::env(MANUS_SPEF)"
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  puts "parasitics: estimated from placement"
+}
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # GROUP OF A REGISTER
-# Walks from the clock pin back through the tree's buffers to the first clock gate.
-proc clock_gate_of {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  for {set level 0} {$level < 40} {incr level} {
+# Walks from a clock pin back through the tree's buffers and any functional gate to the group
+# gate, and returns the group gate and how many functional gates were passed.
+proc gate_walk {iterm} {
+  set passed 0
+  for {set level 0} {$level < 80} {incr level} {
     set net [$iterm getNet]
     if {$net == "NULL"} {
-      return ""
+      break
     }
     set driver [$net getFirstOutput]
     if {$driver == "NULL"} {
-      return ""
+      break
     }
     set inst [$driver getInst]
     if {[[$inst getMaster] getName] == "sg13g2_slgcp_1"} {
-      return [$inst getName]
+      if {[regexp {^(u_core_gate\d|u_apb_gate)\.} [$inst getName] -> gate]} {
+        return [list $gate $passed]
+      }
+      incr passed
+      set iterm [$inst findITerm CLK]
+    } else {
+      set iterm [$inst findITerm A]
     }
-    set iterm [$inst findITerm A]
     if {$iterm == "NULL"} {
-      return ""
+      break
     }
   }
-  return ""
+  return [list "" $passed]
+}
+
+proc group_label {gate} {
+  if {[regexp {^u_core_gate(\d)} $gate -> group]} {
+    return g$group
+  }
+  if {$gate == "u_apb_gate"} {
+    return apb
+  }
+  return ungated
 }
 
 # The APB tree pulses in group 1's phase but is a tree of its own, so it keeps its own label.
+# A functional gate takes the group of the tree that clocks it, as its registers do.
 set group_of [dict create]
 set clock_pin_of [dict create]
+set lost {}
 foreach pin [all_registers -clock_pins] {
-  set gate [clock_gate_of $pin]
-  if {[regexp {^u_core_gate(\d)} $gate -> group]} {
-    set group g$group
-  } elseif {[string match "u_apb_gate*" $gate]} {
-    set group apb
-  } else {
-    set group ungated
+  set name [get_full_name [$pin instance]]
+  lassign [gate_walk [sta::sta_to_db_pin $pin]] gate passed
+  if {$passed > 1 || ($gate == "" && $passed > 0)} {
+    lappend lost $name
   }
-  dict set group_of [get_full_name [$pin instance]] $group
-  dict set clock_pin_of [get_full_name [$pin instance]] $pin
+  dict set group_of $name [group_label $gate]
+  dict set clock_pin_of $name $pin
+}
+set functional_gates [dict create]
+foreach cell [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+  set name [get_full_name $cell]
+  if {[regexp {^(u_core_gate\d|u_apb_gate)\.} $name]} {
+    continue
+  }
+  lassign [gate_walk [[sta::sta_to_db_inst $cell] findITerm CLK]] gate passed
+  if {$gate == "" || $passed > 0} {
+    lappend lost $name
+  }
+  dict set group_of $name [group_label $gate]
+  dict set functional_gates $name 1
+}
+if {[llength $lost] > 0} {
+  fail "[llength $lost] registers or functional gates reach no group gate through at most one functional gate, such as [lindex $lost 0]"
 }
 
 # PATHS
@@ -148,19 +190,33 @@ set titles(shift) {
   e3 "e  D pins, from input ports"
   f1 "f  other: functional output ports"
   f2 "f  other: port to port"
-  f3 "f  other: clock-gate enables"
+  f3 "f  other: group gate enables"
   f4 "f  other: reset removal"
   f5 "f  other: SRAM inputs"
   f6 "f  other: ungated test_clk registers"
   f9 "f  other: unclassified"
+  g1 "g  functional gate enables, same group"
+  g2 "g  functional gate enables, across trees"
+  g3 "g  functional gate enables, from inputs"
 }
 set required(shift) {a b c d e1}
 set required(func) {"clk_core reg" "pclk reg" "clk_core sram" "clk_core input" "clk_core output" "pclk input" "pclk output"}
 set required(capture) {"test_clk reg" "test_clk sram"}
 
+proc functional_gate {pin} {
+  global functional_gates
+  expr {![$pin is_top_level_port] && [dict exists $functional_gates [get_full_name [$pin instance]]]}
+}
+
 proc shift_class {end start endpoint launch capture} {
   set pin_name [regsub {^.*/} [get_full_name $endpoint] {}]
   set end_cell [cell_of $endpoint]
+  if {[functional_gate $endpoint]} {
+    if {[$start is_top_level_port]} {
+      return g3
+    }
+    return [expr {$launch == $capture ? "g1" : "g2"}]
+  }
   if {[$endpoint is_top_level_port]} {
     if {[string match "scan_out*" [get_full_name $endpoint]]} {
       return d
@@ -211,12 +267,16 @@ set kinds {
   feed "port to port"
   sram "SRAM inputs"
   from_sram "from SRAM outputs"
-  gate "clock-gate enables"
+  gate "group gate enables"
+  functional_gate "functional gate enables"
   reset "reset removal"
 }
 
 proc clocked_class {end start endpoint} {
   set clock [clock_name [$end target_clk]]
+  if {[functional_gate $endpoint]} {
+    return "$clock functional_gate"
+  }
   if {[$endpoint is_top_level_port]} {
     if {[$start is_top_level_port]} {
       return "$clock feed"

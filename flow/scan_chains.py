@@ -48,16 +48,23 @@ def trace(loads, outputs, alias, index):
         net = outputs[name]
 
 
-def clock_root(name, inputs, drivers):
+def clock_root(name, inputs, drivers, gates):
+    # Follow a flop's clock up through buffers and functional gates to its group gate's net, and
+    # return that net (or the net where the walk stopped) with the functional gates passed.
     net = inputs[name]["CLK"]
+    passed = []
     for _ in range(64):
         if CLOCK_ROOT.match(net):
-            return net
+            break
+        if net in gates and "CLK" in inputs[gates[net]]:
+            passed.append(gates[net])
+            net = inputs[gates[net]]["CLK"]
+            continue
         driver = drivers.get(net)
         if driver is None or "A" not in inputs[driver]:
-            return net
+            break
         net = inputs[driver]["A"]
-    return net
+    return net, passed
 
 
 def main():
@@ -90,6 +97,8 @@ def main():
             masters[name] = master
             inputs[name][pin] = net
     drivers = {net: name for name, net in outputs.items() if net}
+    # The netlist reader takes GCLK for an input pin, so a clock gate is found on its output net here.
+    gates = {net: name for net, pins in loads.items() for master, name, pin in pins if pin == "GCLK"}
     # Free spare flops stay off the chains, and a spare flop that an ECO has wired in joins one.
     scan_flops = {name for name, master in masters.items()
                   if SCAN_FLOP.match(master) and (not name.startswith("spare_") or name in used)}
@@ -107,7 +116,12 @@ def main():
             if name in seen:
                 failures.append(f"chain {index}: {name} already met in chain {seen[name]}")
             seen.setdefault(name, index)
-        roots = {clock_root(name, inputs, drivers) for name in flops}
+        walks = [clock_root(name, inputs, drivers, gates) for name in flops]
+        roots = {root for root, _ in walks}
+        doubled = [name for name, (_, passed) in zip(flops, walks) if len(passed) > 1]
+        if doubled:
+            failures.append(f"chain {index}: {len(doubled)} flops behind more than one functional gate, "
+                            f"such as {doubled[0]}")
         core_groups = {int(CLOCK_ROOT.match(root).group(2)) for root in roots
                        if CLOCK_ROOT.match(root) and CLOCK_ROOT.match(root).group(2)}
         strays = sorted(root for root in roots if not CLOCK_ROOT.match(root))

@@ -28,7 +28,8 @@ ISLAND = r"x\d{2,}_y\d+|" + "|".join(HOT_ISLANDS)
 SPARE_NAME = re.compile(rf"spare_({ISLAND})_({'|'.join(KINDS)})_(\d+)$")
 TIE_NET = re.compile(rf"spare_({ISLAND})_low(\d+)$")
 REGISTER = re.compile(r"sg13g2_(s?dfrbp|dll)")
-TREE_CELL = re.compile(r"sg13g2_(buf|inv)")
+TREE_CELL = re.compile(r"sg13g2_(buf|inv|dlygate)")
+GROUP_GATE = re.compile(r"(u_core_gate\d|u_apb_gate)\.")
 
 failures = []
 
@@ -73,13 +74,25 @@ def tree_root(net):
 
 
 def group_gate(net, cache):
+    # Returns the core group gate behind a clock net, through at most one functional gate, with
+    # the number of functional gates passed. The gate is False where the net passes a functional
+    # gate but reaches no group gate that way.
     name = net.getName()
     if name not in cache:
         root = tree_root(net)
+        passed = 0
+        while root is not None and root.getMaster().getName().startswith("sg13g2_slgcp") \
+                and not GROUP_GATE.match(root.getName()) and passed < 2:
+            passed += 1
+            clock = root.findITerm("CLK").getNet()
+            root = tree_root(clock) if clock else None
         gate = None
-        if root is not None and root.getMaster().getName().startswith("sg13g2_slgcp"):
+        if root is not None and GROUP_GATE.match(root.getName()):
             gate = root.getName().split(".")[0]
-        cache[name] = gate if gate and gate.startswith("u_core_gate") else None
+        if passed and (gate is None or passed > 1):
+            cache[name] = False, passed
+        else:
+            cache[name] = gate if gate and gate.startswith("u_core_gate") else None, passed
     return cache[name]
 
 
@@ -213,6 +226,7 @@ def main():
     # Registers without reset sit on tie cells and the synchronizers' first stages on the raw
     # resets, so the core reset tree is taken as the root that most core registers share.
     gate_cache = {}
+    lost = []
     leaves = defaultdict(list)
     leaf_gates = {}
     buffered = False
@@ -225,13 +239,17 @@ def main():
         if not clock or clock[0].getNet() is None:
             continue
         net = clock[0].getNet()
-        gate = group_gate(net, gate_cache)
+        gate, passed = group_gate(net, gate_cache)
+        if gate is False:
+            lost.append(inst.getName())
+            continue
         if gate is None:
             continue
         source = driver(net)
         if source is not None and TREE_CELL.match(source.getMaster().getName()):
             buffered = True
-            if loads(net) < FANOUT_LIMIT:
+            # A leaf behind a functional gate would give a spare flop that bank's enable.
+            if loads(net) < FANOUT_LIMIT and not passed:
                 leaves[net.getName()].append(centre(inst, units))
                 leaf_gates[net.getName()] = gate
         reset = inst.findITerm("RESET_B")
@@ -240,6 +258,9 @@ def main():
             if reset.getNet().getName() not in reset_roots:
                 root = tree_root(reset.getNet())
                 reset_roots[reset.getNet().getName()] = root.getName() if root else None
+    if lost:
+        print(f"FAIL  {len(lost)} registers reach no group gate through at most one functional gate, such as {lost[0]}")
+        return 1
     for net_name in leaves:
         leaves[net_name].append(centre(driver(block.findNet(net_name)), units))
     root_counts = Counter(root for net_name, root in reset_roots.items() if root for _ in resets[net_name])
@@ -282,7 +303,7 @@ def main():
         out.write(f"# {flop} adds the nearest core clock leaf and core reset net with fewer than {FANOUT_LIMIT} loads,\n")
         out.write("# with the leaf's group gate, each net's loads and the Manhattan distance in um from the flop's\n")
         out.write("# centre to the nearest cell on the net ('-' where the database has none). No net is offered\n")
-        out.write("# to more flops than it has loads to spare.\n")
+        out.write("# to more flops than it has loads to spare, and no leaf behind a functional clock gate.\n")
         for row in rows:
             out.write(" ".join(str(field) for field in row) + "\n")
 

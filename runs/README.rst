@@ -271,3 +271,24 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - 0 (extra rules included)
      - 750,940
      - ``clean.rst``
+   * - clean-08
+     - 4355fe2
+     - ``make signoff`` from a clean checkout of release 1.3; SIGNOFF PASS, figures equal to
+       clean-06
+     - +0.311 (sign-off)
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0 (extra rules included)
+     - 764,318
+     - ``clean.rst``
+   * - cts-01
+     - f4dd9d7 (before the group gate centring)
+     - clock tree of release 1.4 in the development build; clock report only
+     - +0.051 (flow, after repair)
+     - not read
+     - +0.150 (flow margin)
+     - not routed
+     - not run
+     - 790,071
+     - README open items

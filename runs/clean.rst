@@ -478,3 +478,21 @@ stage had been stopped and run again on the same build. The parity flop missed s
 ninth load on the tap of bit 23 fails the fanout limit in every mode; the pending row of that
 commit names ``fanout/func/*`` only, so the ``shift`` and ``capture`` items fail rather than stay
 open. ``runs/signoff.csv`` at that commit has no ``manus_ra_parity`` figures, so ``record`` fails.
+
+clean-08 (commit 4355fe2): release 1.3 rebuilt
+----------------------------------------------
+
+Clean-08 cloned the repository beside the working tree, checked out ``4355fe2``, linked
+``build/`` to an empty cache folder and ran ``make signoff JOBS=8 NUM_CORES=8`` (91.5 minutes,
+beside development runs of release 1.4). The exit status was 0, and every figure equals
+clean-06's: setup +0.311 ns, hold +0.083 ns, 81.2 mW and 1.18% of IR drop on the functional
+workload, 25.1 mW and 0.39% on the shift workload::
+
+    PASS  drc          3 of 3 items passed, 1978 s
+    PASS  record       35 of 35 items passed, 0 s
+    SIGNOFF PASS manus_ra: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks passed on the same database: 16 of 16 chains in the shift simulation,
+the result register at +1.333 ns with the parity bit at +1.844 ns, the clock report
+(``clk_core`` skew 0.493 ns slow and 0.229 ns fast), the hold report, and the views with their
+read-back.

@@ -11,6 +11,14 @@ staggered-shift scan.
 
 ![Floorplan of release 1.3: SRAM macros, pin groups, placed cells and the spare islands (orange squares on the grid, magenta diamonds for the hot islands), run clean-06](runs/release_1_3_floorplan.png)
 
+**Release 1.4 (clock gates for power) is in progress at the head, and is not signed off.**
+The head adds functional clock gates on the idle register banks (`flow/synth.tcl`,
+`flow/clock_gates.py` and the bank table `flow/clock_gates.tsv`, clones per shift group in
+`flow/scan_stitch.tcl`) and a 68.0 mW power goal in `signoff/manus_ra.toml`. No `make signoff`
+of the head has finished yet, so its power, timing and layout figures are not known. The last
+signed-off design is release 1.3, described below; the sections on release 1.3 and earlier
+describe their own commits, not the head.
+
 **Release 1.3 (result parity in the RTL, every layer built again) is commit 4355fe2, and the
 design is signed off.** One `make signoff` from a clean checkout of that commit (run clean-06,
 `runs/clean.rst`) gives SIGNOFF PASS on the functional workload (every check, the kit's extra
@@ -374,12 +382,31 @@ SPEF per corner, netlist, chain description, spare-cell inventory, SDC per mode,
 read-back check), `make floorplan-image`, and `make signoff`, which builds everything and runs
 the sign-off tool on both workloads and the project's own checks (104 minutes on 8 threads in
 clean-06, beside other runs, of which the DRC deck with its extra rules took 38).
+`make gate-activity` runs the workload on the synthesized banks with an observer on each
+enable and writes the table of gated banks to `build/gates/`; `make gate-check` compares it
+with `flow/clock_gates.tsv`, and `make gate-table` replaces that file (about seven minutes, most
+of it the Verilator build; not part of CI).
 `flow/cell_counts.py` counts the placed cells of a database by kind
 (`openroad -python -exit flow/cell_counts.py --odb DB`). A change in the metal layers alone
 uses the scripts in `eco/` (`eco/README.rst`).
 
 ## Open items
 
+- Release 1.4 at the head is not signed off. Development run cts-01 (the head's flow before the
+  group gates were centred on their registers through the functional gates) built the tree with
+  313 synthesized gates and 249 clones over 4,323 gated registers. Its clock report on the CTS
+  database, with placement parasitics, read a `clk_core` skew of 0.472 ns slow and 0.237 ns fast
+  and a hold-buffer share of 4.73%; its floorplan check failed on `u_core_gate2`, 19% of its
+  quarter's width from the centre, which the centring change addresses but no run has checked.
+  The clock report, hold report, chain and spare scripts walk through a functional gate to
+  the group gate, but of these only the floorplan check (on clean-09's placed database: chains,
+  groups, gate centres and the functional gates within 34 um of their registers' centre) and
+  the clock report (on cts-01) have run on a gated design, and none has yet been seen to fail on
+  a bad gated input. Clean-09 (a clean checkout of f4dd9d7) passed the CI steps on its placed
+  database: the floorplan check, the result register and its gate's enable (+3.253 ns, placement
+  parasitics), the shift simulation (16 of 16 chains) and `signoff run --early`. `make gate-activity` (the bank table's generator) has not been run on the head's
+  synthesis; the committed table came from the same observer run on a stand-alone synthesis of
+  the same RTL.
 - The sign-off draw of mutants on the release 1.3 RTL leaves release 1.1's survivors, four of
   the full draw and one control, believed unobservable: an SRAM read enable held on, two
   registers without reset that are reloaded within every reset, an R0 hold term that the pin
