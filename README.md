@@ -27,7 +27,8 @@ project's own checks pass on the same database: shift simulation, four-state res
 result register timing, clock report, hold report, and the views with their read-back and the
 spare inventory. `signoff run signoff/manus_ra.toml --release` also passes on that database,
 and `signoff/pending` is empty. Release 1.3 is rebuilt from a clean checkout of 4355fe2 with
-`make signoff` (build/ empty or linked to an empty cache folder, `JOBS=8 NUM_CORES=8`).
+`make signoff` (build/ empty or linked to an empty cache folder, `JOBS=8 NUM_CORES=8`). Run
+clean-08 did so in 91.5 minutes: SIGNOFF PASS with clean-06's figures (`runs/clean.rst`).
 
 **Release 1.2 (result parity as a metal-only ECO) is commit 7389b8a. It is not signed off, and
 is blocked.** No choice of taps and tree made of the release 1.1 spares met setup at 120 MHz:
