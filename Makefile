@@ -53,7 +53,7 @@ clock-report: $(FINAL_RESULTS)/6_final.odb
 	    MANUS_PROJECT=$(CURDIR) MANUS_DB=$< MANUS_SPEF=$(FINAL_RESULTS)/eco_after_$${corner}.spef \
 	    MANUS_CORNER=$$corner MANUS_MODE=$$mode openroad -exit -no_init flow/clock_report.tcl \
 	      > $(BUILD)/clock_report_$${mode}_$${corner}.log 2>&1 || status=1; \
-	    grep -E '^(ok|FAIL|clock report|parasitics)' $(BUILD)/clock_report_$${mode}_$${corner}.log; \
+	    grep -E '^(ok|FAIL|clock report|gates|latency|parasitics)' $(BUILD)/clock_report_$${mode}_$${corner}.log; \
 	  done; \
 	done; \
 	exit $$status

@@ -26,11 +26,32 @@ Method
   is traced back to. The APB registers shift in group 1's phase from a gate of their own, so
   they count with group 1. The two flops of the phase counter run on ungated ``test_clk`` and
   are listed apart.
+* The trace from a clock pin runs back through the tree's buffers and delay cells, and through
+  a functional clock gate where there is one, to the group gate (``u_core_gate0`` to
+  ``u_core_gate3`` or ``u_apb_gate``). A register behind a functional gate is gated, the others
+  are free. For each group gate's tree the report gives the count and mean arrival of the gated
+  and of the free registers and the difference of the two means. These lines carry no limit of
+  their own, because the skew limit covers them.
+* The shift group of a flop is also taken from its scan chain (chains 0 to 3 are group 0, and
+  so on), traced from ``scan_in`` through buffers, delay cells and lockup latches, so it does
+  not rest on the clock trace.
 * Skew is the latest arrival less the earliest within the set. Hold buffers are the cells that
   hold repair names ``hold*``, against the area of every standard cell except fill.
 
 The report fails on a set with no registers, on a missing parasitics file, and on any figure
-over its limit.
+over its limit. It also fails when:
+
+* a register other than a spare flop or the phase counter reaches no group gate,
+* a register is behind more than one functional gate,
+* a functional gate or one of its clones clocks flops of two shift groups, or flops of a group
+  other than its own group gate's,
+* a register under a group gate gets no edge of the mode's clock, as behind a gate whose enable
+  the timer takes as constant,
+* a scan chain cannot be traced from ``scan_in`` to ``scan_out``.
+
+Without ``MANUS_SPEF`` the parasitics are estimated from placement, so the report also runs on
+the CTS database. The first three checks have been seen to fail on the databases that
+``tests/gates/bad_inputs.sh`` writes. The last two have not yet been seen to fail.
 
 Results
 -------

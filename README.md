@@ -405,7 +405,14 @@ uses the scripts in `eco/` (`eco/README.rst`).
   the clock report (on cts-01) have run on a gated design, and none has yet been seen to fail on
   a bad gated input. Clean-09 (a clean checkout of f4dd9d7) passed the CI steps on its placed
   database: the floorplan check, the result register and its gate's enable (+3.253 ns, placement
-  parasitics), the shift simulation (16 of 16 chains) and `signoff run --early`. `make gate-activity` (the bank table's generator) has not been run on the head's
+  parasitics), the shift simulation (16 of 16 chains) and `signoff run --early`. The clock
+  report on clean-09's CTS database (placement parasitics) read a `clk_core` skew of 0.517 ns
+  slow and 0.237 ns fast, shift groups at most 0.400 ns, gated and free registers of each group
+  gate within 0.06 ns of each other in mean arrival (the tree builder's latency balancing, with
+  no padding of our own), and hold buffers at 4.42% of cell area. The spare inventory no longer
+  offers a gated leaf to a spare flop, so on cts-01 the farthest spare flop was 1,307 um from a
+  free leaf. In shift, 1,883 D-pin paths cross groups or trees on cts-01 (release 1.3: 167); not
+  traced. `make gate-activity` (the bank table's generator) has not been run on the head's
   synthesis; the committed table came from the same observer run on a stand-alone synthesis of
   the same RTL.
 - The sign-off draw of mutants on the release 1.3 RTL leaves release 1.1's survivors, four of
