@@ -328,6 +328,56 @@ foreach tree {u_core_gate0 u_core_gate1 u_core_gate2 u_core_gate3 u_apb_gate} {
   puts $line
 }
 
+# GATE ENABLES
+# Setup and hold of every gate's enable against its own clock pin, which sees the clock ahead
+# of the registers it serves. An enable that the mode's case analysis holds constant has no
+# check, such as the group gates' in func.
+set gate_pins {}
+set constant 0
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] -filter "name == GATE"] {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    incr constant
+  } else {
+    lappend gate_pins $pin
+  }
+}
+set unchecked {}
+foreach kind {max min} {
+  set worst($kind) 1e9
+  set worst_pin($kind) ""
+}
+foreach pin $gate_pins {
+  foreach kind {max min} {
+    set paths [find_timing_paths -to $pin -path_delay $kind -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      lappend unchecked "[get_full_name $pin] ($kind)"
+      continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    if {$slack < $worst($kind)} {
+      set worst($kind) $slack
+      set worst_pin($kind) [get_full_name $pin]
+    }
+  }
+}
+fail_list "gate enables with no setup or hold check" $unchecked
+if {[llength $gate_pins] == 0} {
+  puts "FAIL  gate enables: no sg13g2_slgcp_1 found"
+  incr failures
+} else {
+  foreach {kind label} {max setup min hold} {
+    if {$worst_pin($kind) == ""} {
+      continue
+    }
+    set verdict [expr {$worst($kind) >= 0 ? "ok  " : "FAIL"}]
+    if {$verdict == "FAIL"} {
+      incr failures
+    }
+    puts [format "%s  gating %-5s %5d enables  worst %.3f ns at %s, %d held constant" \
+      $verdict $label [llength $gate_pins] $worst($kind) $worst_pin($kind) $constant]
+  }
+}
+
 # HOLD BUFFERS
 # Repair names its hold cells hold*, and their area is taken against all standard cells.
 set units [$block getDbUnitsPerMicron]

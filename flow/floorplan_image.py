@@ -7,6 +7,7 @@ def_file = os.environ["IMAGE_DEF"]
 image_file = os.environ["IMAGE_FILE"]
 image_width = int(os.environ.get("IMAGE_WIDTH", "1600"))
 spare_script = os.environ.get("IMAGE_SPARE_SCRIPT")
+show_gates = os.environ.get("IMAGE_GATES") == "1"
 
 # DIE AND CORE
 # The LEF/DEF reader keeps neither the die area nor the rows, so both are taken from the DEF text.
@@ -57,6 +58,8 @@ macros = []
 cells = []
 islands = {}
 spare_cells = 0
+functional_gates = []
+group_gates = []
 for instance in top.each_inst():
     name = instance.property("instance")
     if name is None:
@@ -66,6 +69,12 @@ for instance in top.each_inst():
         macros.append((name, master, instance.bbox()))
     elif not re.match(r"sg13g2_(fill|decap)_", master):
         cells.append(instance.bbox())
+        if master == "sg13g2_slgcp_1":
+            group = re.match(r"u_(core_gate\d|apb_gate)\.u_gate$", name)
+            if group:
+                group_gates.append((group.group(1), instance.bbox()))
+            else:
+                functional_gates.append(instance.bbox())
         spare = re.match(r"spare_(.+?)_[a-z0-9]+_\d+$", name)
         if spare:
             islands.setdefault(spare.group(1), pya.Box())
@@ -250,6 +259,37 @@ for island, box in sorted(islands.items(), key=lambda item: item[0] in hot_islan
     center = box.center()
     island_marker(to_x(center.x), to_y(center.y), island in hot_islands)
 
+# CLOCK GATES
+# Functional gates are small dots, the group gates larger rings with their names.
+functional_color = "#1a237e"
+group_color = "#c62828"
+
+
+def gate_marker(x, y, group):
+    if group:
+        pen = pya.QPen(pya.QColor(group_color))
+        pen.setWidthF(2.5)
+        painter.setPen(pen)
+        painter.setBrush(pya.QBrush(pya.QColor(255, 255, 255, 160)))
+        painter.drawEllipse(pya.QPointF(x, y), 9, 9)
+    else:
+        painter.setPen(pya.QPen(pya.Qt.NoPen))
+        painter.setBrush(pya.QBrush(pya.QColor(functional_color)))
+        painter.drawEllipse(pya.QPointF(x, y), 2.6, 2.6)
+
+
+if show_gates:
+    if not functional_gates or not group_gates:
+        raise RuntimeError(f"{def_file}: found {len(functional_gates)} functional and {len(group_gates)} group gates")
+    for box in functional_gates:
+        gate_marker(to_x(box.center().x), to_y(box.center().y), False)
+    painter.setFont(font(14, True))
+    for name, box in group_gates:
+        x, y = to_x(box.center().x), to_y(box.center().y)
+        gate_marker(x, y, True)
+        painter.setPen(pya.QColor(group_color).darker(140))
+        painter.drawText(pya.QPointF(x + 12, y - 8), name)
+
 # PIN MARKS
 palette = ["#1f5fbf", "#2e8b3a", "#7b3fa8", "#d07000", "#00838f", "#8d6e00"]
 clock_color = "#d01c1c"
@@ -351,6 +391,8 @@ painter.setFont(font(15))
 summary = f"{len(macros)} SRAM macros, {len(cells):,} standard cells without fill"
 if islands:
     summary += f" ({spare_cells:,} spare cells in {len(islands)} islands)"
+if show_gates:
+    summary += f", {len(functional_gates)} functional clock gates"
 summary += ", no routing or power grid"
 painter.drawText(pya.QPointF(margin_left + pya.QFontMetrics(font(18, True)).horizontalAdvance(title) + 24, 24), summary)
 
@@ -366,6 +408,8 @@ if islands:
     if spare_pitch:
         legend.append((f"spare grid {spare_pitch[0] * layout.dbu:.0f} x {spare_pitch[1] * layout.dbu:.0f} um",
                        "line", None, None))
+if show_gates:
+    legend += [("functional clock gate", "gate", None, None), ("group clock gate", "group gate", None, None)]
 painter.setFont(label_font)
 x = image_width - margin_right
 baseline = image_height - 12
@@ -373,6 +417,8 @@ for text, style, fill, line in reversed(legend):
     x -= metrics.horizontalAdvance(text) + 34
     if style in ("square", "diamond"):
         island_marker(x + 8, baseline - 6, style == "diamond")
+    elif style in ("gate", "group gate"):
+        gate_marker(x + 8, baseline - 6, style == "group gate")
     else:
         pen = pya.QPen(grid_color if style == "line" else pya.QColor(line))
         pen.setWidthF(2.0 if style == "line" else 1.4)
@@ -393,4 +439,4 @@ painter.end()
 if not image.save(image_file, "PNG"):
     raise RuntimeError(f"cannot write {image_file}")
 print(f"{image_file}: {image_width} x {image_height}, {len(macros)} macros, {len(cells)} cells, {len(pins)} pins, "
-      f"{len(islands)} spare islands")
+      f"{len(islands)} spare islands, {len(functional_gates)} functional gates")

@@ -13,7 +13,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HO
 RTL_FILES = $(wildcard rtl/*.sv)
 FLOOR_FILES = flow/config.mk flow/floorplan.py flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl
 
-.PHONY: synth floorplan place cts route final eco flow-images final-image floorplan-image
+.PHONY: synth floorplan place cts route final eco flow-images final-image floorplan-image gates-image
 
 # SYNTHESIS
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -134,6 +134,13 @@ final-image: $(FINAL_RESULTS)/6_final.odb
 floorplan-image: $(FINAL_RESULTS)/6_final.odb
 	mkdir -p $(FLOW_BUILD)
 	IMAGE_DEF=$(FINAL_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_BUILD)/floorplan.png IMAGE_WIDTH=1600 \
+	  IMAGE_SPARE_SCRIPT=flow/spares.tcl \
+	  IMAGE_LEFS="$(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(wildcard $(SRAM_LEF_DIR)/RM_IHPSG13_*P_*_c2_bm_bist.lef)" \
+	  QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/floorplan_image.py
+
+gates-image: $(FINAL_RESULTS)/6_final.odb
+	mkdir -p $(FLOW_BUILD)
+	IMAGE_DEF=$(FINAL_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_BUILD)/gates.png IMAGE_WIDTH=1600 IMAGE_GATES=1 \
 	  IMAGE_SPARE_SCRIPT=flow/spares.tcl \
 	  IMAGE_LEFS="$(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(wildcard $(SRAM_LEF_DIR)/RM_IHPSG13_*P_*_c2_bm_bist.lef)" \
 	  QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/floorplan_image.py

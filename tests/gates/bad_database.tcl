@@ -124,6 +124,17 @@ switch $case {
       move_clock [$first0 findITerm CLK] [new_gate clock_gate_9001 $net $first0]
     }
   }
+  enable {
+    # A gate loses its enable, so its GATE pin has no timing check.
+    if {[llength $gates] > 0} {
+      set gate [lindex $gates 0]
+      puts "bad connection: [$gate getName] of [dict get $tree_of $gate] has its enable cut"
+      [$gate findITerm GATE] disconnect
+    } else {
+      set net [new_gate clock_gate_9000 [tree_net 0] $first0]
+      move_clock [$first0 findITerm CLK] $net
+    }
+  }
   default {
     puts "FAIL  unknown case $case"
     exit 1

@@ -13,7 +13,7 @@ cd "$project" || exit 1
 status=0
 
 # BAD DATABASES
-for case in cross loose double; do
+for case in cross loose double enable; do
   if ! MANUS_DB=$database MANUS_BAD_CASE=$case MANUS_BAD_OUT=$work \
     openroad -exit -no_init tests/gates/bad_database.tcl > "$work/bad_$case.log" 2>&1; then
     echo "FAIL  bad database $case not written, see $work/bad_$case.log"
@@ -62,6 +62,7 @@ spare_inventory() {
 expect clock_report cross '^FAIL  functional gates clocking registers of two shift groups' clock_report cross
 expect clock_report loose '^FAIL  registers with no group gate' clock_report loose
 expect clock_report double '^FAIL  registers behind more than one functional gate' clock_report double
+expect clock_report enable '^FAIL  gate enables with no setup or hold check' clock_report enable
 expect hold_report loose '^FAIL  .* reach no group gate' hold_report loose
 expect hold_report double '^FAIL  .* reach no group gate' hold_report double
 expect check_floorplan cross '^FAIL  every functional gate serves one shift group' check_floorplan cross
