@@ -390,9 +390,12 @@ route_all
 write_db $::env(MANUS_ECO_OUT)/6_1_fill.odb
 extract_routed eco_after
 
-# SRAM PINS AFTER ROUTING
+# SRAM PINS AND SETUP AFTER ROUTING
 # Any SRAM pin over 95% of its limit (0.566 ns, 60.8 fF) on the extracted route is buffered, and
 # the design is routed again, at most twice. The stage fails if a pin is still over the bound.
+# A setup miss on the new extraction is repaired in the same rounds, since the full reroute can
+# move a long path by more than the 0.4 ns margin: in run clean-09 the freeze_group[2] chain
+# went from +0.405 to -0.362 ns. Setup left after the last round is for sign-off to judge.
 for {set round 1} {1} {incr round} {
   set over [sram_pins_over 0.566 60.8e-15]
   set count [expr {[llength [lindex $over 0]] + [llength [lindex $over 1]]}]
@@ -403,14 +406,21 @@ for {set round 1} {1} {incr round} {
   foreach entry [lindex $over 1] {
     puts "ECO:   load [get_full_name [lindex $entry 2]]"
   }
-  if {$count == 0} {
+  set setup [sta::worst_slack -max]
+  puts [format "ECO: worst setup %.3f ns after routing round %d" $setup $round]
+  if {$count == 0 && ($setup >= 0 || $round > 2)} {
     break
   }
   if {$round > 2} {
     error "SRAM pins over 95% of their limits after two more rounds of routing"
   }
   remove_fillers
-  buffer_sram_pins $over
+  if {$count > 0} {
+    buffer_sram_pins $over
+  }
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin 0.4 -sequence sizeup,swap -verbose
+  }
   legalize_changed
   pin_buffers_to_pins
   route_all

@@ -150,7 +150,7 @@ gates-image: $(FINAL_RESULTS)/6_final.odb
 # the first placement step's hook and the group gates placed again after
 # global placement, so both stages follow those scripts.
 $(FLOW_RESULTS)/2_floorplan.odb: flow/scan_replace.tcl
-$(FLOW_RESULTS)/3_place.odb: flow/scan_stitch.tcl flow/scan_gates.tcl flow/spares.tcl flow/post_global_place.tcl
+$(FLOW_RESULTS)/3_place.odb: flow/scan_stitch.tcl flow/scan_gates.tcl flow/spares.tcl flow/post_global_place.tcl flow/fanout_tree.tcl
 
 $(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb
 	echo "read_db $<; write_verilog $@" | openroad -no_init -exit

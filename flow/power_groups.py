@@ -16,7 +16,8 @@ FLOW_CLASSES = [
     (r'^hold\d+$', 'hold buffers'),
     (r'^sram_pin_buffer_\d+$', 'SRAM pin buffers'),
     (r'^spare_', 'spare cells'),
-    (r'^(place|wire|input|output|rebuffer|split|max_length|load_slew|fanout)\d+$', 'repair and port buffers'),
+    (r'^(place|wire|input|output|rebuffer|split|max_length|load_slew|fanout|max_cap)\d+$', 'repair and port buffers'),
+    (r'^fanout_tree_\d+_', 'fanout tree buffers'),
     (r'^_\d+_$', 'synthesized logic'),
 ]
 
