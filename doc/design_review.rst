@@ -433,3 +433,71 @@ holds and reset. Two faults were shown, and three lesser points were carried by 
        are unchanged.
      - the 12 top bench runs on every word; the egress bench compares each cycle with the
        release 1.1 queue
+
+Release 1.4 review: clock gating for power
+------------------------------------------
+
+The plan for release 1.4 was read against the requirements, the release 1.3 RTL's enables, the
+scan stitch and the clock and hold reports, and cases were worked through the change. The push
+and pool enables settle early in the cycle (registered S6 and S7 signals and ``spare_tail``),
+the crossing hold registers are gated on synchronizer outputs, an asynchronous reset behind a
+gate acts as it did behind the hold mux, and the power goal is within reach with about 3,150
+mostly idle flops gated. Two faults were shown, and three lesser points were carried by the
+plan:
+
+* The result register's check also times the enable pins of its gates, which ``res_ready``
+  reaches against an earlier clock.
+* Banks that load in almost every cycle (record pin register, running tally count,
+  ``current_free``) stay as muxes.
+* The scan step selects the functional gates by name, since the group gates and the APB gate
+  must keep their test enable low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ``clockgate`` makes one gate for each clock and enable, however many flops share it.
+       ``!freeze_group[1]`` enables about 456 flops (``u_record`` R1 to R3, ``u_scan`` S1 and
+       S2, ``u_count_lane1`` S3 to S5) from the west counters to the north centre. Kept whole in
+       the group split, such a bank moves up to 455 flops across a cut, which gives groups of
+       about 1,940 and 1,030 flops and chains of about 485 and 258 against 372, where 5% is
+       about 18 flops. Split by flop under one gate, the flops in the other group pulse in the
+       gate's phase and the stagger is lost.
+     - high
+     - The flop stays the unit of the split. After it, the stitch gives each gate one instance
+       for every shift group of its flops, and more where they spread over 300 um, each clocked
+       from its group gate and placed at its flops' centre (integration notes, section Release
+       1.4 clock gates). The freeze-enable banks stay as muxes by the bank rule.
+     - run clean-09 (313 gates and 249 clones, chains of 371 or 372 flops, the floorplan check
+       with every functional gate in one group and within 34 um of its registers' centre, the
+       shift simulation 16 of 16 on the placed netlist and on the final netlist), run clean-12
+       (the floorplan check and the clock report)
+   * - 2
+     - Release 1.3's ``clk_core`` skew is 0.493 ns at the slow corner. A gated flop passes one
+       ``sg13g2_slgcp_1`` stage more than a free flop (0.26 to 0.36 ns slow, 0.12 to 0.17 ns
+       fast, from the kit's Liberty), and the tree builder balances gated against free branches
+       to 270 to 330 ps at about 17,000 cells, so a skew of about 0.76 ns is to be expected.
+     - high
+     - The plan had the flow equalize gated and free latency, by padding the free leaf nets of
+       each group after the tree or by one gate stage for every register. As built, the tree
+       builder's own latency balancing does it (173 delay buffers on ``clk_core`` in clean-09),
+       and the flow adds no padding below the group gates. The four group gates' trees still
+       came out up to 0.25 ns apart in mean arrival, and clean-09 read 0.620 ns of ``clk_core``
+       skew after routing, so the flow now puts buffers ahead of the earlier group gates after
+       the tree until each group's mean arrival meets the latest group's. The clock report walks
+       through the functional gates, gives the gated and free mean arrival under each group
+       gate, and runs on the CTS database of every development run.
+     - clock report on clean-09's CTS database with placement parasitics, an estimate
+       (``clk_core`` 0.517 ns slow and 0.237 ns fast, shift groups at most 0.400 ns, gated and
+       free means within 0.06 ns, hold buffers 4.42%), and on its final database (0.620 ns
+       slow, failed), run clean-12 with the group balance (clock report at both corners and
+       every group: ``clk_core`` 0.632 ns slow, which fails, and 0.255 ns fast, shift groups at
+       most 0.480 ns, gated less free between -0.122 and +0.046 ns; hold report in shift, no
+       endpoint under 50 ps). Open: nine registers behind one gate arrive 0.15 ns early after
+       routing.

@@ -418,6 +418,98 @@ new route of the whole patch with the held nets of the markers released did not 
 (19, then 21 markers). A net that had Metal5 wires and is routed again below Metal5 still changes
 Metal5 and Via4, which release 1.2 did on eight nets.
 
+Release 1.4 clock gates
+-----------------------
+
+Release 1.4 clocks its idle register banks through functional gates below the group gates
+(Manus-RA specification, section Functional clock gates). Every gate of the block is an
+``sg13g2_slgcp_1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Instance
+     - ``SCE``
+     - Clock and loads
+   * - ``u_core_gate0.u_gate`` to ``u_core_gate3.u_gate``
+     - tied low
+     - core clock mux, one gate per shift group
+   * - ``u_apb_gate.u_gate``
+     - tied low
+     - APB clock mux, in group 1's phase
+   * - ``clock_gate_<n>``
+     - ``scan_en``
+     - its group gate's tree, one bank of one shift group
+   * - ``clock_gate_<n>_<k>``, output net ``clock_gate_<n>_<k>_gclk``
+     - ``scan_en``
+     - a clone of ``clock_gate_<n>`` for another group or another part of the bank
+
+Synthesis numbers the gates, so a fix takes their names from the netlist of the release that it
+changes. The scan stitch makes the clones once the shift groups are cut. It gives a gate one
+instance for every shift group that its flops fall in. Within a group, flops that span more than
+300 um (width plus height of their box) are split at the median of the longer side, again and
+again, until every part spans 300 um or less. The first part keeps the synthesized gate, and
+each further part gets a clone on the gate's ``GATE`` and ``SCE`` nets with an output net of its
+own. Every clone is clocked from its group gate's net and placed at the centre of its flops. In
+run clean-09, 313 synthesized gates gave 249 clones, 562 functional gates over 4,323 registers,
+each within 34 um of its registers' centre on the placed database.
+
+In shift ``scan_en`` holds every functional gate open, so the group gates alone decide which
+flops pulse, and the chains and phases are as described in section Test mode and scan. In
+capture the functional gates follow their banks' enables, so a pattern generator must model
+``sg13g2_slgcp_1`` as a latch-based clock gate with ``SCE`` as its test enable. ``scan_en`` also
+drives the ``SCE`` pin of every functional gate. A gate's latch is open only while its clock is
+low, when its output is low as well, so a change of ``scan_en`` under the rule of that section
+makes no pulse on a gated clock.
+
+A metal-only fix must keep to this structure:
+
+* A spare flop never takes a leaf of a functional gate, because it would then be clocked only
+  when that bank loads. The spare inventory offers free leaves only. The farthest spare flop was
+  1,307 um from a free leaf on cts-01 (609 um from any usable leaf on the release 1.1 layout),
+  and is 771 um from one on the layout of run clean-12.
+* A register added to a gated bank takes a leaf of that bank's gate in its own shift group.
+* The clones of a gate share its ``GATE`` net, so a change of a bank's enable acts on every
+  clone at once.
+* No register may reach a functional gate of another shift group, or pass two functional gates.
+  The floorplan check, the clock report and the chain script fail on either.
+
+After the tree, the flow puts ``sg13g2_buf_2`` cells named ``core_balance_<g>_<n>`` ahead of
+the ``CLK`` pin of each core group gate whose registers arrive earlier on average than the
+latest group's, so that the four groups' mean arrivals meet. They act in every mode.
+
+The timing models and the SDCs refer each port budget to the register nearest the mean clock
+arrival (section Port budgets). A gated register sees one gate stage more than a free one, and
+the tree builder's latency balancing evens out the two, so the mean is taken over gated and free
+registers together. The pin registers of the record port are free, and the data bits of the
+result register are gated. Sign-off gives the mean arrival of each clock in ``func`` at each
+corner (figures ``clock_arrival_<clock>_func_<corner>_ns``), the latency that the models carry.
+On the database of run clean-12, which is not signed off, they were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core``
+     - 3.112 ns
+     - 1.967 ns
+     - 1.320 ns
+   * - ``pclk``
+     - 3.074 ns
+     - 1.914 ns
+     - 1.257 ns
+
+Each gate's enable is timed at its ``GATE`` pin by the cell's own setup and hold arcs, so
+sign-off's setup and hold checks cover it in every mode and corner. ``res_ready`` reaches the
+``GATE`` pins of the result register's gates, whose clock pins see the edge earlier than the
+register. ``make result-slack`` times those pins with the register's D pins at the slow corner
+and fails under 0.25 ns. It read +2.395 ns at the gate on the database of run clean-12.
+
 Hand-off views
 --------------
 

@@ -416,6 +416,181 @@ Assertions in ``ra_record`` check that no port A read meets a port B write on on
 bitmap or has-spare macro, that the scan and the record path never use port A of one buffer
 together, and that a scan clear never meets a record write.
 
+Clock gating
+------------
+
+From release 1.4 the banks that hold their value most of the time take their clock through a
+functional gate instead of a hold mux. The RTL is that of release 1.3, and the gates come from
+its load enables in synthesis.
+
+Bank rule
+~~~~~~~~~
+
+Yosys's fine-grained pass turns every register with a load enable into enable flops. Flops that
+share a clock, an enable and its polarity form an enable group, and each enable group can take
+one gate. A bank is named by the registers in it, so one bank can hold many enable groups, such
+as the 192 of the pools. A bank is gated when:
+
+* its enable groups average at least 8 flops, and
+* its enable is on in at most 30% of the record-stream cycles of the ``workload`` run, weighted
+  by flops.
+
+A bank whose enable is on in nearly every cycle would pay the gate's power and its insertion
+delay and save almost no clock edge, and a narrow bank saves less than its gate draws. The
+decisions stand in ``flow/clock_gates.tsv``, one row a bank with its enable groups, flops,
+enable duty and decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 12 24
+
+   * - Gated banks
+     - Gates
+     - Flops
+     - Enable on
+   * - pools (``u_alloc.pool_offset``, ``pool_valid``)
+     - 192
+     - 1,728
+     - 0.00%
+   * - spare queue entries (``u_egress.spare_*``)
+     - 32
+     - 1,088
+     - 0.02%
+   * - tally entries (``u_record.tally``)
+     - 56
+     - 504
+     - 0.26%
+   * - final-window flags, two sets of four planes
+     - 8
+     - 384
+     - 0.17 to 0.19%
+   * - configuration registers and copies (``u_apb``, ``u_block``)
+     - 5
+     - 176
+     - 0.00%
+   * - readback (``apb_prdata``, ``rb_data``, table capture, four counter readback words, word
+       hold and counter select)
+     - 9
+     - 254
+     - 0.00%
+   * - result register data and head register
+     - 3
+     - 66
+     - 1.01 to 1.29%
+   * - verdict queue block fields
+     - 4
+     - 52
+     - 0.08%
+   * - bad-block write word, scan block and buffer, clear counter, has-spare capture
+     - 4
+     - 71
+     - 0 to 27.3%
+   * - total
+     - 313
+     - 4,323
+     -
+
+These banks stay as enable muxes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 12 24
+
+   * - Muxed banks
+     - Enable groups
+     - Flops
+     - Enable on
+   * - stages held by the freeze enables (R1 to R3, S1 to S6, the four lanes)
+     - 4
+     - 939
+     - 100%
+   * - running tally count (``u_record.r3_step`` and the tally that it adds to)
+     - 2
+     - 80
+     - 100%
+   * - record pin register (``u_ingress.pin_*``) and R0
+     - 2
+     - 71
+     - 96.5 to 99.4%
+   * - skid buffer entries
+     - 2
+     - 54
+     - 50.0%
+   * - macro captures (record path, counter lanes, scan word and has-spare byte)
+     - 10
+     - 208
+     - 50.5 to 87.1%
+   * - pool column pick (``u_alloc.s7_column``)
+     - 1
+     - 24
+     - 100%
+   * - free counts, ``current_free``, queue pointers and single flags, under 8 flops a group
+     -
+     -
+     - 0 to 100%
+
+The freeze enables read 100% because a freeze needs a full spare queue. In run clean-09 the
+synthesis report gives 313 gates over 4,323 flops, and 49 enable groups of 1,459 flops that keep
+their hold mux.
+
+``make gate-activity`` builds the table. It runs the ``workload`` case of the top-level
+testbench under Verilator on the synthesized netlist before gating, with an observer
+(``flow/bank_observer.v``) on each enable group that counts the clock edges with the enable on.
+A first run finds the record-stream window from the testbench's figures, and the second counts
+within it. ``make gate-check`` compares the result with ``flow/clock_gates.tsv``, and
+``make gate-table`` replaces the file. The table was first written from a stand-alone synthesis
+of the same RTL. ``make gate-check`` on the flow's own synthesis then differed in one muxed row,
+four one-flop groups of ``u_egress.verdict_parity`` that the flow's synthesis does not keep as
+enable flops, and the committed table is now the one from the flow's synthesis.
+
+Synthesis
+~~~~~~~~~
+
+The flow runs its own synthesis script (``flow/synth.tcl``). After the fine-grained pass and the
+latch mapping the design is written as JSON, and ``flow/clock_gates.py select`` lists the flops
+of the gated banks and of every other bank. It fails on a bank of 8 flops or more that has no
+row in the table, so a change of the RTL's enables needs a new table. ``clockgate`` ignores a
+cell selection, so ``dffunmap -ce-only`` first turns the enables of the other banks into hold
+muxes. ``clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 1`` then gates
+every enable that is left. The minimum size is 1 because the table has already applied the
+width rule. The new cells are renamed ``clock_gate_<n>`` before ``dfflibmap`` maps the flops.
+
+The test enable is tied low in synthesis. The scan step joins it to ``scan_en`` on every cell
+named ``clock_gate_*``, so the group gates keep theirs low. After the shift groups are cut, the
+stitch clones a gate for every group that its flops fall in, and again where they spread over
+300 um, as ``clock_gate_<n>_<k>`` (Manus-RA integration notes, section Release 1.4 clock gates).
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Record stream, typical corner
+     - Release 1.3 (clean-06)
+     - Release 1.4 (clean-12)
+   * - clock network
+     - 33.7 mW
+     - 21.4 mW
+   * - sequential
+     - 29.9 mW
+     - 10.7 mW
+   * - combinational
+     - 2.7 mW
+     - 2.7 mW
+   * - macros
+     - 14.9 mW
+     - 14.8 mW
+   * - total
+     - 81.2 mW
+     - 49.7 mW
+
+The goal is at most 68.0 mW in total. Both columns are the sign-off tool's power check on the
+functional workload. Run clean-12 is the last full build of release 1.4, which is not signed
+off yet (its open items are in the README). The SRAM models carry no leakage, so the macro
+figures are estimates.
+
 Size
 ----
 

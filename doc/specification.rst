@@ -611,6 +611,67 @@ The SRAM clock pins are balanced to the flops. SRAM input hold is up to 1.0 ns a
 corner and 0.38 ns at the fast one, so about 700 flop-driven SRAM inputs take delay cells
 (about 4% of cell area), and the rest of the 8% hold-buffer limit is left for shift paths.
 
+Functional clock gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 the register banks that hold their value most of the time are clock gated
+below the group gates, to cut the clock power. Functional power over the record stream, on
+release 1.3's bench, window and typical corner, must be at most 68.0 mW, against 81.2 mW in
+release 1.3. Ports, words and cycles are those of release 1.3.
+
+A functional gate is an ``sg13g2_slgcp_1`` between a group gate's tree and one register bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Pin
+     - Connection
+   * - ``CLK``
+     - the group gate's clock, through the tree's buffers
+   * - ``GATE``
+     - the bank's load enable from the RTL
+   * - ``SCE``
+     - ``scan_en``
+   * - ``GCLK``
+     - the bank's registers, through the tree's buffers
+
+The functional gates are not in the RTL, which is that of release 1.3. Synthesis inserts one on
+each bank that the bank rule selects (Core microarchitecture note, section Clock gating), and
+the other banks keep their hold mux. The clock structure obeys these rules:
+
+* A register passes at most one functional gate on its way to its group gate.
+* Every register behind a functional gate belongs to that gate's shift group. A bank whose flops
+  fall in several groups has one gate in each.
+* APB banks are gated below ``u_apb_gate`` only, and core banks below one of the four core group
+  gates.
+* The synchronizer stages and the shift phase counter stay ungated.
+* The four group gates and the APB gate keep ``SCE`` tied low. With it high they would pass
+  every ``test_clk`` edge in shift, and the stagger would be lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Mode
+     - Functional gates
+   * - func
+     - each gate passes its group's clock in the cycles in which its bank's enable is high
+   * - shift
+     - ``scan_en`` holds every gate open, so each flop pulses once a frame in its own group's
+       phase, as in release 1.3
+   * - capture
+     - the bank enables act as in func, so a flop whose enable is low keeps its value on the
+       capture edge, as it did through its hold mux
+
+A gated register sees one gate stage more than a free register of its group (0.26 to 0.36 ns at
+the slow corner at usual slews and loads, from the kit's Liberty). The tree must balance the
+two, because the skew limit (section Timing and size) holds for gated and free registers
+together. Each gate's enable is timed at its ``GATE`` pin against its ``CLK`` pin, which sees
+the edge earlier than the bank by the subtree below the gate, and must meet setup and hold in
+every mode and corner. The data bits of the result register are gated, so ``res_ready`` must
+also reach the ``GATE`` pins of their gates within the result interface's budget.
+
 Power grid
 ----------
 

@@ -11,6 +11,8 @@ FLOW_CLASSES = [
     (r'^u_(core|apb)_gate\d*\.u_gate$', 'group clock gates'),
     (r'^u_\w+_clock_mux\.u_mux$', 'clock muxes'),
     (r'^delaybuf_\d+_', 'clock latency balancing buffers'),
+    (r'^(core|apb)_balance_', 'group gate balancing buffers'),
+    (r'^sram_clock_delay_', 'SRAM clock delay buffers'),
     (r'^clkbuf_.*(clock_gate_\d+_\d+_gclk|__\d+_)$', 'clock tree behind functional gates'),
     (r'^(clkbuf_|clkload\d+$)', 'clock tree ahead of functional gates'),
     (r'^hold\d+$', 'hold buffers'),

@@ -292,3 +292,25 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - not run
      - 790,071
      - README open items
+   * - clean-09
+     - f4dd9d7, resumed at 6252595
+     - ``make signoff`` of release 1.4's first full build; SIGNOFF FAIL (slack, record), clock
+       report failed on ``clk_core`` skew (0.620 ns)
+     - -0.362 (sign-off)
+     - not read
+     - +0.094 (fast)
+     - 0
+     - 0 (extra rules included)
+     - 793,428
+     - ``clean.rst``, ``release_1_4.rst``
+   * - clean-12
+     - 0a5322c
+     - ``make signoff`` from a clean checkout of release 1.4; SIGNOFF FAIL (electrical: one net 15 ps over its slew limit; record),
+       clock report failed on ``clk_core`` skew (0.632 ns)
+     - +0.279 (sign-off)
+     - 0
+     - +0.097 (fast)
+     - 0
+     - 0 (extra rules included)
+     - 795,326
+     - ``clean.rst``, ``release_1_4.rst``

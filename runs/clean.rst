@@ -496,3 +496,71 @@ The project's own checks passed on the same database: 16 of 16 chains in the shi
 the result register at +1.333 ns with the parity bit at +1.844 ns, the clock report
 (``clk_core`` skew 0.493 ns slow and 0.229 ns fast), the hold report, and the views with their
 read-back.
+
+clean-09 (commits f4dd9d7 and 6252595): release 1.4, first full build
+---------------------------------------------------------------------
+
+Clean-09 cloned ``f4dd9d7``, the first commit with the clock gates, linked ``build/`` to an empty
+cache folder and ran ``make signoff JOBS=8 NUM_CORES=8``. A stop of the machine ended it in
+detailed routing. The clone was then brought to ``6252595``, whose changes touch no stage's
+inputs, and the same command resumed from global routing (139 minutes in all for the second
+part, beside other runs). Sign-off failed on setup and on ``record``, whose figures are release
+1.3's::
+
+    FAIL  slack        56 of 57 items passed, 343 s
+            fail setup/func/slow_1p08V_125C: -0.36165 ns (at least 0), freeze_group[2]$_DFF_PN0_/Q to u_alloc.s5_has[1]$_DFFE_PN0N_/D; 20 of 13150 endpoints miss, by 2.229 ns in all
+    PASS  drc          3 of 3 items passed, 2246 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF FAIL manus_ra (not signed off): 28 passed; failed: slack, record; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed, the power goal among them: 49.6 mW on the functional workload
+against 68.0 mW (release 1.3: 81.2 mW), with 0.72% of IR drop, and 30.7 mW with 0.52% on the
+shift workload. The shift simulation passed 16 of 16 chains on the final netlist, the
+four-state check 4 of 4, and the result register +2.364 ns with its gate's enable at +2.415 ns.
+The clock report failed at the slow corner in ``func``::
+
+    FAIL  clk_core                      5756 registers  skew 0.620 ns  insertion 2.812 to 3.433 ns, mean 3.171 ns
+
+The make stopped there, so the hold report and the views were run afterwards on the same
+database with ``make -k hold-report views``: the hold report found no endpoint under 50 ps
+(the least +0.094 ns), and the views passed their read-back.
+
+All 20 setup misses start at ``freeze_group[2]``, which drives 431 loads through a chain of 15
+buffers that global placement built from the register's place at the east end of its loads.
+The path read +0.47 ns on the CTS database with placement parasitics, -0.166 ns after detailed
+routing, +0.405 ns after the ECO's repair, and -0.362 ns after the ECO's full reroute. The skew
+comes from the four group gates' trees, whose mean arrivals lay up to 0.25 ns apart, while no
+shift group spread over more than 0.417 ns at the slow corner. Both are addressed in the flow
+by commits 1f44c2d (a fanout tree for that register, and setup repair in each of the ECO's
+routing rounds) and 0a5322c (buffers ahead of the earlier group gates), described in
+``release_1_4.rst``.
+
+clean-12 (commit 0a5322c): release 1.4 with the fanout tree and the group balance
+---------------------------------------------------------------------------------
+
+Clean-12 cloned ``0a5322c`` beside the working tree, linked ``build/`` to an empty cache folder
+and ran ``make signoff JOBS=8 NUM_CORES=8`` (169 minutes, beside a CI run and trials). The ECO
+started from -0.559 ns (``u_count_lane3.reached[4]`` from ``u_block.block_threshold[2]``),
+repaired and rerouted twice, the second time for two SRAM pins over 95% of their limits, and
+ended at +0.279 ns of setup and +0.093 ns of hold on its own extraction. The sign-off::
+
+    FAIL  electrical   25 of 28 items passed, 321 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst _28633_/A2 2.522 ns (at most 2.507), _28631_/Y 2.522 ns (at most 2.507)
+    PASS  slack        57 of 57 items passed, 323 s
+    PASS  drc          3 of 3 items passed, 2414 s
+    PASS  goals        7 of 7 items passed, 0 s
+    FAIL  record       30 of 35 items passed, 0 s
+    SIGNOFF FAIL manus_ra (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Setup and hold pass in every mode and corner (+0.279 ns and +0.097 ns). The ``electrical``
+failure is one net 15 ps over its slew limit, and ``record`` fails because
+``runs/signoff.csv`` holds release 1.3's figures. Power is 49.7 mW against the 68.0 mW goal,
+with 0.76% of IR drop. The shift workload drew 30.7 mW with 0.52% of IR drop, and both power
+checks passed. The shift simulation passed 16 of 16 chains on the final netlist, the four-state
+check 4 of 4, and the result register +2.343 ns, with its gate's enable at +2.395 ns. The clock
+report failed at the slow corner in ``func`` (``clk_core`` 0.632 ns), so the make stopped
+before the hold report and the views. The hold report was then run separately on the same
+database (no endpoint under 50 ps in any mode, the least +0.097 ns), and so was the spare
+inventory script (a free clock leaf for each of the 46 spare flops, the farthest 771 um away).
+The views were not written. Both misses stand in ``signoff/pending``, and
+``runs/release_1_4.rst`` gives their causes.

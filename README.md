@@ -12,11 +12,13 @@ staggered-shift scan.
 ![Floorplan of release 1.3: SRAM macros, pin groups, placed cells and the spare islands (orange squares on the grid, magenta diamonds for the hot islands), run clean-06](runs/release_1_3_floorplan.png)
 
 **Release 1.4 (clock gates for power) is in progress at the head, and is not signed off.**
-The head adds functional clock gates on the idle register banks (`flow/synth.tcl`,
-`flow/clock_gates.py` and the bank table `flow/clock_gates.tsv`, clones per shift group in
-`flow/scan_stitch.tcl`) and a 68.0 mW power goal in `signoff/manus_ra.toml`. No `make signoff`
-of the head has finished yet, so its power, timing and layout figures are not known. The last
-signed-off design is release 1.3, described below; the sections on release 1.3 and earlier
+The head gates the idle register banks and meets the 68.0 mW power goal with 49.7 mW (release
+1.3: 81.2 mW). Its last full build, run clean-12 (`make signoff` from a clean checkout of
+0a5322c, `runs/clean.rst`), passes setup and hold in every mode and corner, but two items are
+over their limits: the project's clock report reads 0.632 ns of `clk_core` skew at the slow
+corner against 0.6 ns, and the sign-off tool's `electrical` check finds one net 15 ps over its
+slew limit. Both stand in `signoff/pending`, and `runs/release_1_4.rst` gives their causes. The
+last signed-off design is release 1.3, described below; the sections on release 1.3 and earlier
 describe their own commits, not the head.
 
 **Release 1.3 (result parity in the RTL, every layer built again) is commit 4355fe2, and the
@@ -53,6 +55,64 @@ cache folder, `JOBS=8 NUM_CORES=8`), as clean-02 did.
 changes `rtl/ra_egress.sv` alone, for the reason that release 1.2's timing record gives
 (`runs/parity.rst`): parity cannot be added behind the spare queue's read mux at 120 MHz. Later
 RTL changes need a reason from a report, a review or a failing test.
+
+## Release 1.4
+
+Release 1.4 clocks the register banks that hold their value most of the time through functional
+clock gates, to cut the power over the record stream to at most 68.0 mW. It is an all-layer
+release of release 1.3's RTL on its floorplan, outline, pins, grid, spare rule and flow. No
+port, word or cycle changes, and the testbench and the workload cases are release 1.3's. This
+section describes the head; release 1.4 is not signed off yet.
+
+- **Gates from the enables.** The flow runs its own synthesis script (`flow/synth.tcl`): the
+  stock steps, with Yosys `clockgate` on `sg13g2_slgcp_1` ahead of the flop mapping. A bank is
+  gated when its enable groups average at least 8 flops and its enable is on in at most 30% of
+  the record-stream cycles. `flow/clock_gates.tsv` holds the decisions, from an observer on
+  every enable during the `workload` run (`make gate-activity`, `gate-check`, `gate-table`;
+  Core microarchitecture note, section Clock gating). 313 gates serve 4,323 of the 5,943
+  registers. The freeze enables, the running tally count, the record pin register,
+  `current_free` and the captures load in most cycles and keep their hold muxes.
+- **Scan and shift groups.** Each functional gate's test enable joins `scan_en`, so every
+  functional gate is open in shift, while the group gates keep theirs low. After the group
+  split, the stitch clones a gate once for every shift group its flops fall in, and again past
+  300 um of spread, and places each clone at its flops' centre: 562 functional gates, 249 of
+  them clones (integration notes, section Release 1.4 clock gates).
+- **Clock tree.** The tree builder balances gated against free registers within each group
+  gate's tree. After the tree the flow puts buffers ahead of the earlier core group gates until
+  the four groups' mean arrivals meet (`flow/post_cts.tcl`), since clean-09 read 0.620 ns of
+  `clk_core` skew without them.
+- **Fanout tree.** A register whose buffered loads reach more than 1,500 um away gets a tree of
+  compact clusters in place of global placement's chain (`flow/fanout_tree.tcl`). Only
+  `freeze_group[2]` qualifies; its chain of 15 buffers missed setup by 0.362 ns in clean-09.
+  The ECO also repairs setup again on each routing round's extraction.
+- **Checks.** The clock report, hold report, floorplan check, chain and spare scripts walk
+  through a functional gate to its group gate, and the clock report times every gate's enable.
+  `tests/gates/bad_inputs.sh DATABASE` writes bad gated databases (a register on another group's
+  gate, a gate off its tree, a gate behind a gate, a gate without its enable) and asks each
+  script to fail on them. `make result-slack` also times the enable of the result register's
+  gate. The power goal stands as a `[[goal]]` in `signoff/manus_ra.toml`.
+
+| Figure | Release 1.4 at the head (clean-12, not signed off) | Release 1.3 (clean-06) |
+|---|---|---|
+| Power, functional workload, record stream, typical corner (goal at most 68.0 mW) | 49.7 mW: clock 21.4, sequential 10.7, combinational 2.7, macros 14.8 | 81.2 mW: 33.7, 29.9, 2.7, 14.8 |
+| Functional gates | 313 synthesized, 562 after the clones, over 4,323 of 5,943 registers | none |
+| Setup, `func`, slow, typical, fast | +0.279, +0.918, +1.136 ns | +0.336, +0.827, +1.069 ns |
+| Setup, `shift` and `capture`, slow | +0.685 ns | +0.311 ns |
+| Hold, every mode, fast | +0.097 ns; no endpoint under 50 ps (hold report) | +0.083 ns |
+| Skew within `clk_core`, slow and fast (clock report, limit 0.6 ns) | 0.632 ns (fails), 0.255 ns | 0.493, 0.229 ns |
+| Skew within shift groups 0 to 3, slow | 0.339, 0.386, 0.480, 0.396 ns | 0.075, 0.299, 0.185, 0.186 ns |
+| Gate enables, worst setup and hold (clock report) | +0.564 ns slow, +0.274 ns fast | (no gates) |
+| Result register, slow, `func` (limit +0.25 ns) | D pins +2.343 ns, gate enable +2.395 ns | +1.333 ns |
+| Hold buffers | 4.81% (2,343 cells) | 1.56% (731 cells) |
+| Electrical | one net 15 ps over its slew limit (fails) | pass |
+| Static IR, functional | 0.76% (9.1 mV) | 1.18% (14.1 mV) |
+| Final cell area, placed cells, utilization | 795,326 um2; 39,517; 54.80% | 764,318 um2; 44,278; 53.74% |
+
+![Release 1.4 at the head: functional clock gates (dots) and group gates (rings) over the placed cells, run clean-12](runs/release_1_4_gates.png)
+
+The run record is `runs/release_1_4.rst`. Done: clock gating with the power goal met, setup,
+hold, IR, DRC, LVS and the result register's timing. Open: the `clk_core` skew at the slow
+corner, one slew miss, the record of the figures and `--release` (last section).
 
 ## Release 1.3
 
@@ -367,7 +427,7 @@ what the model generates, the egress unit bench, the broken RTLs against the egr
 benches, the four-state check, `signoff run --only lock,design,bench,mutants,coverage`,
 synthesis, floorplan and placement, the floorplan check, the result register's setup on the
 placed database, the shift simulation on the placed netlist, and `signoff run --early` on the
-placed database (23 minutes at 4355fe2, beside a clean run and a sign-off run). Build results go to
+placed database (17.5 minutes at 0a5322c, beside a clean run). Build results go to
 `build/`, which may be a link to a cache folder.
 
 Other targets: `make bench` (all testbench runs), `make egress-bench`, `make broken-rtl`,
@@ -387,34 +447,44 @@ clean-06, beside other runs, of which the DRC deck with its extra rules took 38)
 enable and writes the table of gated banks to `build/gates/`; `make gate-check` compares it
 with `flow/clock_gates.tsv`, and `make gate-table` replaces that file (about seven minutes, most
 of it the Verilator build; not part of CI).
+`make gates-image` draws the functional and group clock gates over the placed cells.
 `flow/cell_counts.py` counts the placed cells of a database by kind
-(`openroad -python -exit flow/cell_counts.py --odb DB`). A change in the metal layers alone
+(`openroad -python -exit flow/cell_counts.py --odb DB`), and `flow/power_groups.py` ranks the
+instance groups of a sign-off power report (`python3 flow/power_groups.py
+build/signoff/full/power/instances.tsv`). `tests/gates/bad_inputs.sh DATABASE` writes bad gated
+databases and checks that the clock report, hold report, floorplan check, chain and spare
+scripts fail on them (about five minutes on a routed database; not part of CI). A change in the metal layers alone
 uses the scripts in `eco/` (`eco/README.rst`).
 
 ## Open items
 
-- Release 1.4 at the head is not signed off. Development run cts-01 (the head's flow before the
-  group gates were centred on their registers through the functional gates) built the tree with
-  313 synthesized gates and 249 clones over 4,323 gated registers. Its clock report on the CTS
-  database, with placement parasitics, read a `clk_core` skew of 0.472 ns slow and 0.237 ns fast
-  and a hold-buffer share of 4.73%; its floorplan check failed on `u_core_gate2`, 19% of its
-  quarter's width from the centre, which the centring change addresses but no run has checked.
-  The clock report, hold report, chain and spare scripts walk through a functional gate to
-  the group gate, but of these only the floorplan check (on clean-09's placed database: chains,
-  groups, gate centres and the functional gates within 34 um of their registers' centre) and
-  the clock report (on cts-01) have run on a gated design, and none has yet been seen to fail on
-  a bad gated input. Clean-09 (a clean checkout of f4dd9d7) passed the CI steps on its placed
-  database: the floorplan check, the result register and its gate's enable (+3.253 ns, placement
-  parasitics), the shift simulation (16 of 16 chains) and `signoff run --early`. The clock
-  report on clean-09's CTS database (placement parasitics) read a `clk_core` skew of 0.517 ns
-  slow and 0.237 ns fast, shift groups at most 0.400 ns, gated and free registers of each group
-  gate within 0.06 ns of each other in mean arrival (the tree builder's latency balancing, with
-  no padding of our own), and hold buffers at 4.42% of cell area. The spare inventory no longer
-  offers a gated leaf to a spare flop, so on cts-01 the farthest spare flop was 1,307 um from a
-  free leaf. In shift, 1,883 D-pin paths cross groups or trees on cts-01 (release 1.3: 167); not
-  traced. `make gate-activity` (the bank table's generator) has not been run on the head's
-  synthesis; the committed table came from the same observer run on a stand-alone synthesis of
-  the same RTL.
+- Release 1.4 is not signed off. Clean-12's `clk_core` skew at the slow corner is 0.632 ns
+  against 0.6 ns: nine registers of one pool entry, behind `clock_gate_184`, arrive 0.15 ns
+  ahead of every other register after routing. Their gate is clocked from a group 3 leaf
+  780 um away, and they were not early on the CTS database, so the routed branch is faster than
+  the estimate that the tree builder balanced; this was not traced further. Without them the
+  spread is 0.480 ns. The `electrical` check finds `_28631_` to `_28633_/A2` at 2.522 ns of slew
+  against 2.507 ns, which the ECO's last reroute left and no routing round re-checks. Both rows
+  stand in `signoff/pending`; the fixes (a delay on such a branch and a slew repair after the
+  ECO's routing, as scripted ECO steps) are not written. `runs/signoff.csv` still holds release
+  1.3's figures, and no `--release` run was made for release 1.4.
+- The tree builder's latency balancing put 205 `sg13g2_buf_16` delay cells on the ungated part
+  of the clock trees (173 on `clk_core`), which switch on every edge and draw 4.43 mW of
+  the functional power (`flow/power_groups.py`). Smaller delay cells, or balancing below the
+  group gates, were not tried.
+- The shift workload's power rose from 25.1 to 30.7 mW (clean-12), since every functional gate is
+  open in shift. Its IR drop stays under the limit.
+- In shift, 1,883 D-pin paths crossed shift groups or trees on the release 1.4 CTS database of
+  cts-01 (release 1.3: 167). They meet hold in every mode and corner, and were not traced.
+- The spare inventory no longer offers gated leaves to spare flops, so the nearest free leaf of
+  a spare flop lies up to 771 um away on clean-12's layout (`flow/spare_inventory.py`; release
+  1.1: 609 um to any leaf with a free load).
+- `tests/gates/bad_inputs.sh` is not part of CI. It was run on the CTS database of clean-09 and
+  on the final database of clean-12, where each script failed as expected.
+- The fanout tree (`flow/fanout_tree.tcl`) was judged at placement with ideal clocks and on
+  clean-12's routed result. Its threshold of 1,500 um picks only `freeze_group[2]`; the other
+  registers with long chains (`freeze_group[1]` at 1,163 um, three readback hold registers at
+  about 1,100 um) keep global placement's chains.
 - The sign-off draw of mutants on the release 1.3 RTL leaves release 1.1's survivors, four of
   the full draw and one control, believed unobservable: an SRAM read enable held on, two
   registers without reset that are reloaded within every reset, an R0 hold term that the pin
