@@ -314,6 +314,151 @@ foreach pin $clock_pins {
 puts [format "ECO: %d SRAM clock pins delayed, latest register at %.3f ns" $clock_buffers $latest]
 unset_case_analysis [get_ports {test_mode scan_en}]
 
+# EARLY CLOCK BRANCHES
+# In run clean-12 nine registers behind clock_gate_184, a functional gate 600 um from the leaf
+# buffer that clocks it, arrived 0.15 ns ahead of every other clk_core register, at 2.905 ns
+# against a latest of 3.538 ns on the routed extraction that this stage reads, and the domain
+# read 0.632 ns of skew after the reroute against the 0.6 ns limit; without them the spread was
+# 0.480 ns. The tree builder does not see them as early. A branch is the registers behind one
+# functional gate, or behind one leaf buffer that drives registers only. Every branch whose
+# earliest register is more than 0.5 ns ahead of the latest register gets buffers ahead of its
+# gate's or leaf's input until its earliest register is within 0.45 ns of the latest, as long as
+# its latest register stays 0.05 ns ahead of the latest. Each buffer's delay is read from the
+# timer on its own arc, since the input wire keeps its length but loses its extracted parasitics
+# when the buffer splits the net. Arrivals are those of the functional mode at the slow corner.
+proc clock_branch {iterm} {
+  set leaf ""
+  for {set level 0} {$level < 80} {incr level} {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getFirstOutput] == "NULL"} {
+      return ""
+    }
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {$master == "sg13g2_slgcp_1"} {
+      if {[regexp {^(u_core_gate\d|u_apb_gate)\.} [$inst getName]]} {
+        return $leaf
+      }
+      return [list [$inst getName] CLK]
+    }
+    if {$level == 0} {
+      # A leaf buffer counts as a branch only if every load on its net is a register clock pin.
+      set leaf [list [$inst getName] A]
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        if {[regexp {^sg13g2_(slgcp|buf|dlygate|inv)} [[[$load getInst] getMaster] getName]]} {
+          set leaf ""
+        }
+      }
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm == "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc clock_spread {} {
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set low 1e9
+  set high -1e9
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  return [list $low $high]
+}
+
+set ::branch_buffers 0
+proc delay_early_branches {} {
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set clock_pins [all_registers -clock clk_core -clock_pins]
+  set latest -1e9
+  foreach pin $clock_pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  set members [dict create]
+  set early [dict create]
+  foreach pin $clock_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set branch [clock_branch $iterm]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$branch != ""} {
+      dict lappend members $branch $pin
+    }
+    if {$latest - $arrival > 0.5} {
+      dict set early [get_full_name $pin] $branch
+    }
+  }
+  set inserted 0
+  set left {}
+  foreach branch [lsort -unique [dict values $early]] {
+    if {$branch == ""} {
+      continue
+    }
+    lassign $branch name input
+    set pins [dict get $members $branch]
+    set low 1e9
+    set high -1e9
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      set low [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
+    }
+    set need [expr {$latest - 0.45 - $low}]
+    set room [expr {$latest - 0.05 - $high}]
+    set input_pin [get_pins $name/$input]
+    set box [[sta::sta_to_db_inst [get_cells $name]] getBBox]
+    set location [list [expr {double([$box xMin]) / $::units}] [expr {double([$box yMin]) / $::units}]]
+    set added 0.0
+    set count 0
+    while {$added < $need && $count < 4} {
+      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $input_pin -location $location \
+        -buffer_name branch_delay_$::branch_buffers
+      # The buffer is the new driver of the branch's input.
+      set driver [[[[sta::sta_to_db_inst [get_cells $name]] findITerm $input] getNet] getFirstOutput]
+      set buffer [[$driver getInst] getName]
+      if {[[[$driver getInst] getMaster] getName] != "sg13g2_buf_1"} {
+        error "ECO: the input of branch $name is driven by $buffer, not by the buffer just inserted"
+      }
+      set delay [get_property [get_timing_edges -from [get_pins $buffer/A] -to [get_pins $buffer/X]] delay_max_rise]
+      incr ::branch_buffers
+      incr count
+      set added [expr {$added + $delay}]
+      if {$added > $room} {
+        break
+      }
+    }
+    incr inserted $count
+    puts [format "ECO: branch %s, %d registers at %.3f to %.3f ns against %.3f ns: %d buffers, %.3f ns added" \
+      $name [llength $pins] $low $high $latest $count $added]
+  }
+  foreach pin [dict keys $early] {
+    if {[dict get $early $pin] == ""} {
+      lappend left $pin
+    }
+  }
+  if {[llength $left] > 0} {
+    puts "ECO: [llength $left] early registers on no branch that can be delayed alone, such as [lindex $left 0]"
+  }
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  return $inserted
+}
+
+lassign [clock_spread] low high
+puts [format "ECO: clk_core arrivals %.3f to %.3f ns, spread %.3f ns" $low $high [expr {$high - $low}]]
+delay_early_branches
+lassign [clock_spread] low high
+puts [format "ECO: clk_core arrivals %.3f to %.3f ns, spread %.3f ns after %d branch buffers" $low $high [expr {$high - $low}] $::branch_buffers]
+
 # Setup is repaired to 0.4 ns, because the full reroute below can move a path by that much. In
 # route-07 a 614 um Metal5 wire to an SRAM enable came to lie beside a supply strap, its load
 # rose from 0.092 to 0.168 pF and the path from +0.107 to -0.210 ns. Nine endpoints lay under
@@ -390,12 +535,85 @@ route_all
 write_db $::env(MANUS_ECO_OUT)/6_1_fill.odb
 extract_routed eco_after
 
-# SRAM PINS AND SETUP AFTER ROUTING
+# SLEW AND LOAD AFTER ROUTING
+# repair_design judges nets without their extracted wires (EST-0027), and in run clean-12 the
+# last reroute left one net, a sg13g2_nor4_1 driving 900 um, at 2.522 ns of slew against the
+# 2.507 ns limit. Each pin over its slew or load limit on the extraction gets its net's driver
+# sized up to the next drive strength, or, where there is none, a sg13g2_buf_4 beside the driver
+# for the whole net. Every line of the report that names a violation must be read.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-[\d.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+      error "ECO: unread line of the slew and load report: $line"
+    }
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+set ::electrical_buffers 0
+proc repair_electrical {pins} {
+  set drivers {}
+  foreach name $pins {
+    if {[llength [get_ports -quiet $name]] > 0} {
+      set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_ports $name]]]]
+    } else {
+      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      puts "ECO: $name has no driver to repair"
+      continue
+    }
+    lappend drivers [[$driver getInst] getName]
+  }
+  foreach name [lsort -unique $drivers] {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      puts "ECO: $name ($master) is a macro, left to the SRAM pin check"
+      continue
+    }
+    set stronger ""
+    if {[regexp {^(sg13g2_\w+)_(\d+)$} $master -> function drive]} {
+      foreach size {2 4 8 16} {
+        if {$size > $drive && [llength [get_lib_cells -quiet */${function}_$size]] > 0} {
+          set stronger ${function}_$size
+          break
+        }
+      }
+    }
+    if {$stronger != ""} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$stronger] 0]
+      puts "ECO: $name sized from $master to $stronger"
+    } else {
+      set out [$inst getFirstOutput]
+      set box [$inst getBBox]
+      set location [list [expr {double([$box xMin]) / $::units}] [expr {double([$box yMin]) / $::units}]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$out getNet] getName]] -location $location \
+        -buffer_name electrical_buffer_$::electrical_buffers
+      incr ::electrical_buffers
+      puts "ECO: $name ($master) has a buffer for its net"
+    }
+  }
+}
+
+# SRAM PINS, SETUP, SLEW, LOAD AND CLOCK SPREAD AFTER ROUTING
 # Any SRAM pin over 95% of its limit (0.566 ns, 60.8 fF) on the extracted route is buffered, and
-# the design is routed again, at most twice. The stage fails if a pin is still over the bound.
-# A setup miss on the new extraction is repaired in the same rounds, since the full reroute can
-# move a long path by more than the 0.4 ns margin: in run clean-09 the freeze_group[2] chain
-# went from +0.405 to -0.362 ns. Setup left after the last round is for sign-off to judge.
+# the design is routed again, at most three times. The stage fails if a pin is still over the
+# bound. A setup miss on the new extraction is repaired in the same rounds, since the full
+# reroute can move a long path by more than the 0.4 ns margin: in run clean-09 the
+# freeze_group[2] chain went from +0.405 to -0.362 ns. So are slew and load violations, and
+# clk_core branches that the reroute has left more than 0.5 ns ahead of the latest register.
+# Setup, slew, load and skew left after the last round are for sign-off and the clock report to
+# judge.
 for {set round 1} {1} {incr round} {
   set over [sram_pins_over 0.566 60.8e-15]
   set count [expr {[llength [lindex $over 0]] + [llength [lindex $over 1]]}]
@@ -408,17 +626,31 @@ for {set round 1} {1} {incr round} {
   }
   set setup [sta::worst_slack -max]
   puts [format "ECO: worst setup %.3f ns after routing round %d" $setup $round]
-  if {$count == 0 && ($setup >= 0 || $round > 2)} {
+  set electrical [electrical_violators]
+  puts "ECO: [llength $electrical] pins over their slew or load limits after routing round $round"
+  lassign [clock_spread] low high
+  set spread [expr {$high - $low}]
+  puts [format "ECO: clk_core arrivals %.3f to %.3f ns, spread %.3f ns after routing round %d" $low $high $spread $round]
+  if {$count == 0 && $setup >= 0 && [llength $electrical] == 0 && $spread <= 0.55} {
     break
   }
-  if {$round > 2} {
-    error "SRAM pins over 95% of their limits after two more rounds of routing"
+  if {$round > 3} {
+    if {$count > 0} {
+      error "SRAM pins over 95% of their limits after three more rounds of routing"
+    }
+    break
   }
   remove_fillers
   if {$count > 0} {
     buffer_sram_pins $over
   }
-  if {$setup < 0} {
+  if {[llength $electrical] > 0} {
+    repair_electrical $electrical
+  }
+  if {$spread > 0.55 && [delay_early_branches] > 0} {
+    repair_timing -hold -hold_margin 0.05 -verbose
+  }
+  if {[sta::worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 0.4 -sequence sizeup,swap -verbose
   }
   legalize_changed
