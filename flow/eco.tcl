@@ -157,11 +157,16 @@ foreach blockage [$block getBlockages] {
     lappend ::hard_blockages [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
   }
 }
+# A box is inside when the hard blockages together cover it, since two halos can meet at a slot.
 proc inside_blockage {box} {
-  lassign $box x0 y0 x1 y1
+  set rects [list $box]
   foreach b $::hard_blockages {
-    lassign $b b0 c0 b1 c1
-    if {$x0 >= $b0 && $x1 <= $b1 && $y0 >= $c0 && $y1 <= $c1} {
+    set next {}
+    foreach r $rects {
+      lappend next {*}[subtract_box $r $b]
+    }
+    set rects $next
+    if {[llength $rects] == 0} {
       return 1
     }
   }
@@ -245,7 +250,10 @@ proc pin_buffers_to_pins {} {
     foreach row [$::block getRows] {
       set r [$row getBBox]
       set distance [expr {abs(([$r yMin] + [$r yMax]) / 2 - $py)}]
-      if {[$r xMin] <= $px - $width && [$r xMax] >= $px + $width && $distance >= 6 * $::units && $distance <= 20 * $::units} {
+      # The row need only reach the pin: a slot may stand to either side of it. u_count_p3's
+      # B_DOUT[31] sits 2 um inside the core's east edge, and in clean-13 its buffer stayed where
+      # the placer had put it, 364 um away, with 66.9 fF on the pin against 64 fF.
+      if {[$r xMin] <= $px && [$r xMax] >= $px && $distance >= 6 * $::units && $distance <= 20 * $::units} {
         lappend rows [list $distance $row]
       }
     }
