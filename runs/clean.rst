@@ -564,3 +564,28 @@ database (no endpoint under 50 ps in any mode, the least +0.097 ns), and so was 
 inventory script (a free clock leaf for each of the 46 spare flops, the farthest 771 um away).
 The views were not written. Both misses stand in ``signoff/pending``, and
 ``runs/release_1_4.rst`` gives their causes.
+
+clean-13 (commit 249869d): release 1.4 with the ECO's branch delay and slew repair
+---------------------------------------------------------------------------------
+
+Clean-13 cloned ``249869d`` beside the working tree, linked ``build/`` to an empty cache folder
+and ran ``make signoff JOBS=8 NUM_CORES=8``. The stages up to the routed database took 56
+minutes. The ECO's first phase read 0.634 ns of ``clk_core`` spread on the routed extraction
+and put two ``sg13g2_buf_1`` ahead of ``clock_gate_184`` (0.209 ns) and one ahead of
+``clock_gate_202`` (0.126 ns), for 0.478 ns. It then rerouted four times and stopped with an
+error (``SRAM pins over 95% of their limits after three more rounds of routing``), since an SRAM
+pin stayed over 95% of its limit::
+
+    ECO: 1 SRAM pins over 95% of their limits after routing round 4
+    ECO:   load u_count_p3.u_macro/B_DOUT[31]
+    ECO: worst setup 0.250 ns after routing round 4
+    ECO: clk_core arrivals 3.045 to 3.533 ns, spread 0.488 ns after routing round 4
+
+``B_DOUT[31]`` sits on the top edge of ``u_count_p3``, 2 um inside the core's east edge. The
+step that moves a far pin buffer beside its pin asked for a row that reaches a cell width past
+the pin on both sides, which no row there does, so each new buffer stayed where the placer put
+it, north of the channel blockage: 364 um away and 66.9 fF on the pin after round 2, against
+64 fF. The slot test also asked for one hard blockage to hold the slot and its margins, which
+the blockages cut by earlier pin buffers no longer do. Commit da66052 accepts a row that reaches
+the pin and a slot that the blockages cover together; on round 2's database the buffer moved to
+19 um from the pin. The make failed (rc 2) after 201 minutes, and no sign-off ran.
