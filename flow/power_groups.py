@@ -13,6 +13,8 @@ FLOW_CLASSES = [
     (r'^delaybuf_\d+_', 'clock latency balancing buffers'),
     (r'^(core|apb)_balance_', 'group gate balancing buffers'),
     (r'^sram_clock_delay_', 'SRAM clock delay buffers'),
+    (r'^branch_delay_\d+$', 'clock branch delay buffers'),
+    (r'^electrical_buffer_\d+$', 'slew and load buffers'),
     (r'^clkbuf_.*(clock_gate_\d+_\d+_gclk|__\d+_)$', 'clock tree behind functional gates'),
     (r'^(clkbuf_|clkload\d+$)', 'clock tree ahead of functional gates'),
     (r'^hold\d+$', 'hold buffers'),
