@@ -477,7 +477,8 @@ plan:
      - run clean-09 (313 gates and 249 clones, chains of 371 or 372 flops, the floorplan check
        with every functional gate in one group and within 34 um of its registers' centre, the
        shift simulation 16 of 16 on the placed netlist and on the final netlist), run clean-12
-       (the floorplan check and the clock report)
+       (the floorplan check and the clock report), run clean-14 (the floorplan check on its
+       placed database, the clock report, the shift simulation 16 of 16 on the final netlist)
    * - 2
      - Release 1.3's ``clk_core`` skew is 0.493 ns at the slow corner. A gated flop passes one
        ``sg13g2_slgcp_1`` stage more than a free flop (0.26 to 0.36 ns slow, 0.12 to 0.17 ns
@@ -499,5 +500,7 @@ plan:
        slow, failed), run clean-12 with the group balance (clock report at both corners and
        every group: ``clk_core`` 0.632 ns slow, which fails, and 0.255 ns fast, shift groups at
        most 0.480 ns, gated less free between -0.122 and +0.046 ns; hold report in shift, no
-       endpoint under 50 ps). Open: nine registers behind one gate arrive 0.15 ns early after
-       routing.
+       endpoint under 50 ps), where nine registers behind one gate arrived 0.15 ns early after
+       routing; run clean-14 with the ECO's branch delay (``clk_core`` 0.467 ns slow and 0.206 ns
+       fast, shift groups at most 0.439 ns, gated less free between -0.117 and +0.047 ns; hold
+       report in every mode, no endpoint under 50 ps). Closed.

@@ -468,7 +468,7 @@ A metal-only fix must keep to this structure:
 * A spare flop never takes a leaf of a functional gate, because it would then be clocked only
   when that bank loads. The spare inventory offers free leaves only. The farthest spare flop was
   1,307 um from a free leaf on cts-01 (609 um from any usable leaf on the release 1.1 layout),
-  and is 771 um from one on the layout of run clean-12.
+  and is 771 um from one on the layout of run clean-14 (release 1.4).
 * A register added to a gated bank takes a leaf of that bank's gate in its own shift group.
 * The clones of a gate share its ``GATE`` net, so a change of a bank's enable acts on every
   clone at once.
@@ -485,7 +485,7 @@ the tree builder's latency balancing evens out the two, so the mean is taken ove
 registers together. The pin registers of the record port are free, and the data bits of the
 result register are gated. Sign-off gives the mean arrival of each clock in ``func`` at each
 corner (figures ``clock_arrival_<clock>_func_<corner>_ns``), the latency that the models carry.
-On the database of run clean-12, which is not signed off, they were:
+On the signed-off database of release 1.4 (run clean-14) they are:
 
 .. list-table::
    :header-rows: 1
@@ -496,19 +496,19 @@ On the database of run clean-12, which is not signed off, they were:
      - Typical
      - Fast
    * - ``clk_core``
-     - 3.112 ns
-     - 1.967 ns
+     - 3.109 ns
+     - 1.966 ns
      - 1.320 ns
    * - ``pclk``
-     - 3.074 ns
-     - 1.914 ns
-     - 1.257 ns
+     - 3.102 ns
+     - 1.929 ns
+     - 1.265 ns
 
 Each gate's enable is timed at its ``GATE`` pin by the cell's own setup and hold arcs, so
 sign-off's setup and hold checks cover it in every mode and corner. ``res_ready`` reaches the
 ``GATE`` pins of the result register's gates, whose clock pins see the edge earlier than the
 register. ``make result-slack`` times those pins with the register's D pins at the slow corner
-and fails under 0.25 ns. It read +2.395 ns at the gate on the database of run clean-12.
+and fails under 0.25 ns. It read +2.368 ns at the gate on the database of run clean-14.
 
 Hand-off views
 --------------

@@ -18,14 +18,14 @@ shift workload draws 25.1 mW, with 4.7 mV (0.39%) on each rail. The hold report 
 endpoint under 50 ps at either corner, the least being +0.133 ns at the fast corner. The tables
 below are those of release 1.0.
 
-Release 1.4 gates the idle register banks. It is not signed off yet, and its last full build
-is run clean-12 (commit 0a5322c). On the same window it draws 49.7 mW, with 9.1 mV (0.76%) on
-``VSS`` and 8.6 mV (0.71%) on ``VDD``. The shift workload draws more than before, 30.7 mW with
-6.3 mV (0.52%) on ``VSS``, because ``scan_en`` holds every functional gate open in shift, so the
-gated branches of the tree switch with the rest. Both drops stay under 1.6% of each workload's
-own power. The hold report finds no shift endpoint under 50 ps, the least being +0.097 ns at the
+Release 1.4 gates the idle register banks. Its signed-off build is run clean-14 (commit
+b147720). On the same window it draws 49.7 mW, with 9.1 mV (0.76%) on ``VSS`` and 8.6 mV (0.71%)
+on ``VDD``. The shift workload draws more than before, 30.7 mW with 6.3 mV (0.52%) on ``VSS``,
+because ``scan_en`` holds every functional gate open in shift, so the gated branches of the tree
+switch with the rest. Both drops stay under 1.6% of each workload's own power. The hold report
+finds no shift endpoint under 50 ps, the least being +0.098 ns at the
 fast corner. The first full build of release 1.4 (clean-09) gave 0.72% at 49.6 mW and 0.52% at
-30.7 mW in shift.
+30.7 mW in shift, and clean-12 the same figures as clean-14.
 
 Static IR
 ---------

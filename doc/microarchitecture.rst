@@ -569,7 +569,7 @@ Power
 
    * - Record stream, typical corner
      - Release 1.3 (clean-06)
-     - Release 1.4 (clean-12)
+     - Release 1.4 (clean-14)
    * - clock network
      - 33.7 mW
      - 21.4 mW
@@ -587,8 +587,7 @@ Power
      - 49.7 mW
 
 The goal is at most 68.0 mW in total. Both columns are the sign-off tool's power check on the
-functional workload. Run clean-12 is the last full build of release 1.4, which is not signed
-off yet (its open items are in the README). The SRAM models carry no leakage, so the macro
+functional workload. Run clean-14 signed off release 1.4. The SRAM models carry no leakage, so the macro
 figures are estimates.
 
 Size

@@ -314,3 +314,27 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - 0 (extra rules included)
      - 795,326
      - ``clean.rst``, ``release_1_4.rst``
+   * - clean-13
+     - 249869d
+     - ``make signoff`` from a clean checkout of release 1.4 with the ECO's branch delay and slew
+       repair; the ECO stopped after four routing rounds (an SRAM pin buffer that could not move
+       beside its pin), no sign-off
+     - +0.250 (ECO's own extraction)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - ``clean.rst``
+   * - clean-14
+     - da66052, then b147720
+     - ``make signoff`` on clean-13's routed database (ECO onward); SIGNOFF FAIL on the stale
+       pending row alone, then after the record at b147720 SIGNOFF PASS on both workloads and
+       ``--release``, release 1.4
+     - +0.002 (sign-off)
+     - 0
+     - +0.098 (fast)
+     - 0
+     - 0 (extra rules included)
+     - 795,123
+     - ``clean.rst``, ``release_1_4.rst``

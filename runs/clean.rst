@@ -589,3 +589,47 @@ it, north of the channel blockage: 364 um away and 66.9 fF on the pin after roun
 the blockages cut by earlier pin buffers no longer do. Commit da66052 accepts a row that reaches
 the pin and a slot that the blockages cover together; on round 2's database the buffer moved to
 19 um from the pin. The make failed (rc 2) after 201 minutes, and no sign-off ran.
+
+clean-14 (commits da66052 and b147720): release 1.4 signed off
+---------------------------------------------------------------
+
+Clean-14 cloned ``da66052`` beside the working tree and linked ``build/`` to an empty cache
+folder. It copied clean-13's results, logs, objects and reports of the flow up to the routed
+database, whose inputs are the same at both commits, and ran ``make signoff JOBS=8
+NUM_CORES=8``, which built the ECO stage and everything after it (123 minutes). It did not
+start from an empty build folder. The ECO's first phase repeated clean-13's (three branch
+buffers, spread 0.634 to 0.478 ns), moved all 46 far SRAM pin buffers beside their pins and
+rerouted twice, the second time for ``u_spare_rec`` ``B_ADDR[1]`` at over 95% of its slew limit.
+It ended with no SRAM pin over 95%, no slew or load violator, +0.002 ns of setup and 0.467 ns of
+``clk_core`` spread on its own extraction. The sign-off failed only on the pending rows that the
+run had closed::
+
+    FAIL  electrical   28 of 29 items passed, 254 s
+            fail pending/slew/*/slow_1p08V_125C: nothing fails under the pending row manus_ra:electrical:slew/*/slow_1p08V_125C: remove the row
+    PASS  drc          3 of 3 items passed, 2206 s
+
+The project's own checks passed on the same database: shift simulation 16 of 16 on the final
+netlist, four-state check 4 of 4, result register +2.329 ns with its gate's enable at
++2.368 ns, clock report at both corners in ``func`` and ``shift`` (``clk_core`` 0.467 and
+0.206 ns, shift groups at most 0.439 ns, gate enables +0.510 ns setup and +0.267 ns hold), hold
+report in every mode and corner (no endpoint under 50 ps, the least +0.098 ns), and the views
+with their read-back. ``signoff run --record`` with every check but ``drc``, ``lvs``,
+``mutants``, ``gatesim`` and ``equiv`` wrote ``runs/signoff.csv`` from the same database, and
+commit ``b147720`` holds it with ``signoff/pending`` emptied. That record ran beside the first
+sign-off's DRC, so the first sign-off's ``record`` check, which ran last, read the new file and
+passed. The floorplan check on the placed database (``flow/check_floorplan.py``) gave 0
+failures: 41 spare islands with every register within 147 um of one, chains of 371 and 372
+flops, every functional gate within 33 um of its registers' centre.
+
+The same clone then pulled ``b147720`` and ran ``make signoff JOBS=8 NUM_CORES=8`` again, which
+left the ECO's results as they were and ran the sign-off and the project's checks (41 minutes).
+It gave SIGNOFF PASS on the functional workload, the kit's extra DRC rules and ``record``
+included::
+
+    PASS  electrical   28 of 28 items passed, 217 s
+    PASS  drc          3 of 3 items passed, 1964 s
+    SIGNOFF PASS manus_ra: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and on the shift workload (power 30.7 mW, IR 0.52%), and every project check passed with the
+figures above (make exit 0). Beside it, ``signoff run signoff/manus_ra.toml --release -j 8`` on
+the same database gave SIGNOFF PASS (30 passed, 18 minutes), with ``signoff/pending`` empty.

@@ -8,17 +8,16 @@ cases are release 1.3's. The gates come from the RTL's load enables in the flow'
 clones each gate per shift group and per 300 um of spread. The block keeps release 1.3's
 floorplan, outline, pins, grid, spare rule and flow, at a pinned 8 threads.
 
-The power goal is met with a wide margin: 49.7 mW against 68.0 mW (release 1.3: 81.2 mW). The
-release is not signed off. In the last full build (clean-12) two items are still over their
-limits: the project's clock report reads 0.632 ns of ``clk_core`` skew at the slow corner
-against 0.6 ns, and the sign-off tool's ``electrical`` check finds one net 15 ps over its slew
-limit. Both stand in ``signoff/pending``.
+The power goal is met with a wide margin: 49.7 mW against 68.0 mW (release 1.3: 81.2 mW).
+Release 1.4 is commit ``b147720``, signed off by run clean-14: SIGNOFF PASS on both workloads,
+the project's own checks and ``--release``, with ``signoff/pending`` empty. Clean-14 resumed
+from the routed database of clean-13 (``Runs`` below). The worst setup slack is +0.002 ns.
 
 .. image:: release_1_4_gates.png
-   :alt: Functional clock gates (dots) and group gates (rings) over the placed cells of clean-12
+   :alt: Functional clock gates (dots) and group gates (rings) over the placed cells of clean-14
 
 .. image:: release_1_4_layout.png
-   :alt: Routed layout of clean-12
+   :alt: Routed layout of clean-14
 
 Runs
 ----
@@ -29,8 +28,17 @@ Runs
   of one register, and the clock report read 0.620 ns of ``clk_core`` skew at the slow corner.
 * clean-12 cloned ``0a5322c``, which carries the fixes below, linked ``build/`` to an empty cache
   folder and ran ``make signoff JOBS=8 NUM_CORES=8``. Setup and hold now pass in every mode and
-  corner, and the results are given below. The figures are clean-12's unless a row names
-  clean-09.
+  corner, but ``clk_core`` read 0.632 ns of skew at the slow corner and one net was 15 ps over
+  its slew limit.
+* clean-13 cloned ``249869d``, which adds the ECO steps for both, and built from an empty cache
+  folder. Its ECO stopped after four routing rounds on an SRAM pin buffer that could not move
+  beside its pin at the core's edge (``runs/clean.rst``).
+* clean-14 cloned ``da66052``, which fixes that step, took clean-13's routed database (the flow
+  up to routing is the same at both commits) and ran ``make signoff JOBS=8 NUM_CORES=8``, which
+  built the ECO and everything after it. After the record of its figures (``b147720``) the same
+  clone ran ``make signoff`` again and ``signoff run signoff/manus_ra.toml --release``. No run
+  built ``b147720`` from an empty build folder. The figures below are clean-14's unless a row
+  names another run.
 
 Closure
 -------
@@ -75,12 +83,43 @@ pool entry arrive 0.15 ns ahead of every other register, and the skew reads 0.63
 ``clock_gate_184`` sits at (2,411, 514) um and is clocked from a leaf buffer of group 3 at
 (2,964, 287) um. The registers were not early on the CTS database, so the routed 780 um branch
 is faster than the placement estimate that the tree builder balanced against; the branch's
-layers and delay were not traced further. Without those nine registers the spread is 0.480 ns. A scripted ECO step that delays
-such a branch on the routed database, or a tree that keeps a gate near its leaf, is not done.
+layers and delay were not traced further. Without those nine registers the spread is 0.480 ns.
 
-The ``electrical`` miss is the net from the ``nor4`` ``_28631_`` to ``_28633_/A2``: 2.522 ns of
-slew against 2.507 ns. The ECO's ``repair_design`` ran before its reroutes, and no routing round
-checks slew again. In clean-09 the same net read 2.64 ns before the ECO and passed after it.
+The ECO stage (``flow/eco.tcl``) now delays such a branch on the routed database. A branch is
+the registers behind one functional gate, or behind one leaf buffer that drives registers only.
+A branch whose earliest register is more than 0.5 ns ahead of the latest ``clk_core`` register
+gets ``sg13g2_buf_1`` cells ahead of its gate or leaf, each buffer's delay read from the timer,
+until the branch is within 0.45 ns, and after each routing round a spread over 0.55 ns is
+treated again. In clean-13 and clean-14 (same routed database)::
+
+    ECO: clk_core arrivals 2.905 to 3.538 ns, spread 0.634 ns
+    ECO: branch clock_gate_184, 9 registers at 2.905 to 2.909 ns against 3.538 ns: 2 buffers, 0.209 ns added
+    ECO: branch clock_gate_202, 32 registers at 3.035 to 3.049 ns against 3.538 ns: 1 buffers, 0.126 ns added
+    ECO: clk_core arrivals 3.060 to 3.538 ns, spread 0.478 ns after 3 branch buffers
+
+After clean-14's two routing rounds the ECO read 0.467 ns, and the clock report on the final
+database reads the same: ``clk_core`` 0.467 ns at the slow corner, 3.034 to 3.502 ns.
+
+The ``electrical`` miss of clean-12 is the net from the ``nor4`` ``_28631_`` to ``_28633_/A2``:
+2.522 ns of slew against 2.507 ns. The ECO's ``repair_design`` ran before its reroutes, and no
+routing round checked slew again. Each routing round now reads the timer's slew and load
+violators on its extraction and sizes the driver up by one drive, or puts a ``sg13g2_buf_4``
+beside it; a macro pin is left to the SRAM pin check. In clean-13 round 2 left the same net over
+again, and the ECO sized ``_28631_`` to ``sg13g2_nor4_2``. In clean-14 no round left a slew or
+load violator, and the sign-off ``electrical`` check passes.
+
+The step that moves an SRAM pin buffer beside its pin asked for a row reaching a cell width past
+the pin on both sides, and for one hard blockage to hold the slot. ``B_DOUT[31]`` of
+``u_count_p3`` lies 2 um inside the core's east edge, so its buffers stayed 364 um away, the pin
+read 66.9 fF against 64 fF, and clean-13's ECO failed after four rounds. Since ``da66052`` a row
+need only reach the pin, and the blockages may cover a slot together; in clean-14 all 46 far
+pin buffers moved beside their pins, and the ECO needed two routing rounds::
+
+    ECO: worst setup 0.264 ns after routing round 1
+    ECO: 0 SRAM pins over 95% of their limits after routing round 2
+    ECO: worst setup 0.002 ns after routing round 2
+    ECO: 0 pins over their slew or load limits after routing round 2
+    ECO: clk_core arrivals 3.034 to 3.502 ns, spread 0.467 ns after routing round 2
 
 Power
 -----
@@ -92,7 +131,7 @@ The sign-off tool's power check on the functional workload over the record strea
    :header-rows: 1
 
    * - Part
-     - Release 1.4 (clean-12)
+     - Release 1.4 (clean-14)
      - Release 1.4 (clean-09)
      - Release 1.3 (clean-06)
    * - ``clock_power_mw``
@@ -104,7 +143,7 @@ The sign-off tool's power check on the functional workload over the record strea
      - 10.72
      - 29.90
    * - ``combinational_power_mw``
-     - 2.74
+     - 2.72
      - 2.71
      - 2.74
    * - ``macro_power_mw``
@@ -112,32 +151,32 @@ The sign-off tool's power check on the functional workload over the record strea
      - 14.85
      - 14.85
    * - ``power_mw``
-     - 49.74
+     - 49.72
      - 49.61
      - 81.16
 
 The sequential part falls by two thirds, because a gated flop's clock pin no longer toggles while
 its bank holds. The clock part falls by a third. The tree still switches every branch down to the
 562 gates, and the tree builder's 205 latency-balancing buffers (``sg13g2_buf_16``) switch on
-every edge. The ten largest instance groups of clean-12's power report
+every edge. The ten largest instance groups of clean-14's power report
 (``python3 flow/power_groups.py build/signoff/full/power/instances.tsv``)::
 
-    total 49.74 mW over 126670 instances
-       15.80 mW   31.8%    1089  clock tree ahead of functional gates
+    total 49.72 mW over 126652 instances
+       15.79 mW   31.8%    1089  clock tree ahead of functional gates
         9.51 mW   19.1%       4  SRAM u_count_pN
         4.43 mW    8.9%     205  clock latency balancing buffers
         3.90 mW    7.8%       4  SRAM u_bitmapN_pN
-        1.76 mW    3.5%    6273  repair and port buffers
+        1.75 mW    3.5%    6273  repair and port buffers
         1.57 mW    3.1%    1536  registers u_alloc.pool_offset
         1.29 mW    2.6%       1  SRAM u_spare_sol
         1.02 mW    2.0%     562  functional clock gates
-        0.82 mW    1.6%   17928  synthesized logic
+        0.81 mW    1.6%   17928  synthesized logic
         0.44 mW    0.9%     576  registers u_record.tally
 
 The same script on release 1.3 (clean-08's report) gives 32.31 mW for the whole clock tree
 (1,503 cells), 7.82 mW for the pools' registers and 2.96 mW for the tally registers. The SRAM
 models are typical-only and carry no leakage, so the macro part is an estimate. The shift
-workload draws 30.7 mW with 0.52% of IR drop (release 1.3: 25.1 mW and 0.39%), since every
+workload draws 30.7 mW with 0.52% of IR drop in clean-14 (release 1.3: 25.1 mW and 0.39%), since every
 functional gate is open in shift and the gated branches switch with the rest.
 
 Gates
@@ -147,7 +186,7 @@ Gates
    :header-rows: 1
 
    * - Figure
-     - Release 1.4 (clean-12)
+     - Release 1.4 (clean-14)
    * - synthesized gates, registers behind them
      - 313, 4,323 of 5,943 registers (72.7%)
    * - functional gates after the stitch (clones)
@@ -160,15 +199,15 @@ Gates
    * - banks kept as hold muxes
      - 49 enable groups, 1,459 flops
    * - worst enable slack at a gate's ``GATE`` pin (clock report, final extraction)
-     - setup +0.564 ns slow in ``func`` (``clock_gate_207_1``), hold +0.274 ns fast
+     - setup +0.510 ns slow in ``func`` (``clock_gate_218_4``), hold +0.267 ns fast
        (``clock_gate_54``); five group gate enables are constant in ``func``
    * - result register gate's enable, slow, ``func`` (``make result-slack``)
-     - +2.395 ns (``clock_gate_209``); the register's D pins +2.343 ns, the parity bit +2.742 ns
+     - +2.368 ns (``clock_gate_209``); the register's D pins +2.329 ns, the parity bit +2.684 ns
 
 Skew and hold
 -------------
 
-The project's clock report on clean-12's final database, with the ECO's extraction of each
+The project's clock report on clean-14's final database, with the ECO's extraction of each
 corner:
 
 .. list-table::
@@ -178,21 +217,22 @@ corner:
      - Slow
      - Fast
    * - ``clk_core``
-     - 0.632 ns (fails 0.6 ns)
-     - 0.255 ns
+     - 0.467 ns (clean-12: 0.632 ns)
+     - 0.206 ns
    * - shift groups 0 to 3
-     - 0.339, 0.386, 0.480, 0.396 ns
-     - 0.149, 0.172, 0.208, 0.173 ns
+     - 0.337, 0.370, 0.439, 0.238 ns
+     - 0.149, 0.165, 0.186, 0.112 ns
    * - ``pclk``
-     - 0.122 ns
-     - 0.050 ns
+     - 0.125 ns
+     - 0.055 ns
    * - gated less free mean arrival, per group gate
-     - -0.122 to +0.046 ns
-     - -0.050 to +0.007 ns
+     - -0.117 to +0.047 ns
+     - -0.045 to +0.009 ns
 
-Hold passes in every mode and corner: the least is +0.097 ns at the fast corner (the output
-``apb_prdata[28]`` in ``capture`` and ``shift``), and the hold report finds no endpoint under
-50 ps in any mode. Hold buffers are 2,343 cells, 38,260 um2 of 795,326 um2 (4.81%), against
+Hold passes in every mode and corner: the least is +0.098 ns at the fast corner (the output
+``apb_prdata[28]`` in ``capture`` and ``shift``; +0.101 ns in ``func``), and the hold report
+finds no endpoint under 50 ps in any mode. Hold buffers are 2,343 cells, 38,260 um2 of
+795,123 um2 (4.81%), against
 731 cells and 1.56% in release 1.3. Where the new hold cells sit was not traced.
 
 Cost
@@ -204,7 +244,7 @@ By kind (``flow/cell_counts.py`` on each final database):
    :header-rows: 1
 
    * - Kind
-     - Release 1.4 (clean-12)
+     - Release 1.4 (clean-14)
      - Release 1.3 (clean-06)
    * - logic gates
      - 16,027
@@ -213,7 +253,7 @@ By kind (``flow/cell_counts.py`` on each final database):
      - 5,944
      - 5,944
    * - repair buffers and inverters
-     - 9,044
+     - 9,046
      - 10,098
    * - clock-tree cells (the 562 functional gates included)
      - 3,071
@@ -222,46 +262,49 @@ By kind (``flow/cell_counts.py`` on each final database):
      - 2,343
      - 731
    * - tie cells, antenna diodes, spare cells
-     - 2,041, 132, 915
+     - 2,041, 120, 915
      - 2,041, 49, 975
    * - placed cells, fill excluded
-     - 39,517
+     - 39,507
      - 44,278
    * - final standard-cell area (``cell_area_um2``), utilization
-     - 795,326 um2, 54.80%
+     - 795,123 um2, 54.79%
      - 764,318 um2, 53.74%
 
 The logic gates fall by 6,847, most of them the hold muxes of the gated banks. Clock-tree
 cells grow by 1,505, the 562 gates among them, and hold buffers by 1,612. The area grows by
-31,008 um2 (4.1%). The synthesized netlist has 26,413 cells against 41,938 in release 1.3; the
+30,805 um2 (4.0%). The synthesized netlist has 26,413 cells against 41,938 in release 1.3; the
 cause of that difference was not traced. The placement gave 41 spare islands (release 1.3: 44),
 every register within 147 um of one (floorplan check on clean-12's placed database). The
-spare inventory finds a clock leaf with a free load for each of the 46 spare flops, the farthest
-771 um away, since it no longer offers a leaf behind a functional gate.
+spare inventory on clean-14's final database finds a clock leaf with a free load for each of
+the 46 spare flops, the farthest 771 um away, since it no longer offers a leaf behind a functional gate.
 
 Worst endpoints
 ---------------
 
-The five worst setup endpoints at the slow corner in ``func`` (sign-off's setup report) all
-start at ``u_alloc.notice_assigned[0]`` and end in the S7 stage of the allocator::
+The five worst setup paths at the slow corner in ``func`` (sign-off's setup report, one path
+per group) end at the memory enables of the bitmaps or come from the record path::
 
-    0.2791  u_alloc.notice_assigned[0] -> u_alloc.s7_column[40]
-    0.2925  u_alloc.notice_assigned[0] -> u_alloc.s7_taken[17]
-    0.3015  u_alloc.notice_assigned[0] -> u_alloc.s7_column[52]
-    0.3177  u_alloc.notice_assigned[0] -> u_alloc.s7_taken[1]
-    0.3193  u_alloc.notice_assigned[0] -> u_alloc.s7_taken[5]
+    0.0023  u_alloc.notice_assigned[7] -> u_bitmap0_p01.u_macro (A_MEN)
+    0.1296  u_alloc.notice_assigned[4] -> u_bitmap0_p23.u_macro
+    0.1781  u_alloc.notice_assigned[4] -> u_bitmap1_p23.u_macro
+    0.2558  u_record.r2_buffer -> u_bitmap1_p23.u_macro
+    0.3254  u_alloc.notice_assigned[4] -> u_bitmap1_p23.u_macro
 
-Setup in ``shift`` and ``capture`` is +0.685 ns at the slow corner (release 1.3: +0.311 ns).
-The reads of the bad-block table, release 1.3's worst paths, are no longer among the five.
+The worst path ends at ``A_MEN``, whose clock arrives through ``u_core_gate1`` and five delay
+buffers of the tree builder's balancing. In
+clean-12 the worst endpoints were the S7 stage of the allocator at +0.279 ns. The ECO's last
+reroute moved the worst slack from +0.264 to +0.002 ns; this was not traced further. Setup in
+``shift`` and ``capture`` is +0.714 ns at the slow corner (release 1.3: +0.311 ns).
 
 Not checked
 -----------
 
-* Release 1.4 is not signed off, and ``runs/signoff.csv`` still holds release 1.3's figures.
-  No ``--release`` run was made.
-* The delay of the early branch was not padded on the routed database, and the slew repair after
-  routing was not written.
-* The views were written for clean-09's database, not for clean-12's, whose make stopped at the
-  failing clock report.
-* ``tests/gates/bad_inputs.sh`` ran on clean-09's CTS database and on clean-12's final database,
-  where every script failed on every bad case as expected. It is not part of CI.
+* No ``make signoff`` built ``b147720`` from an empty build folder. Clean-14 took the routed
+  database of clean-13 (a clean checkout of ``249869d``); the commits between change only the
+  ECO stage and the records, which clean-14 built again.
+* The cause of the last reroute's setup loss (+0.264 to +0.002 ns) was not traced, and the
+  ECO does not repair setup after its last round.
+* ``tests/gates/bad_inputs.sh`` ran on clean-09's CTS database and on the final databases of
+  clean-12 and clean-14, where every script failed on every bad case as expected. It is not
+  part of CI.

@@ -11,15 +11,20 @@ staggered-shift scan.
 
 ![Floorplan of release 1.3: SRAM macros, pin groups, placed cells and the spare islands (orange squares on the grid, magenta diamonds for the hot islands), run clean-06](runs/release_1_3_floorplan.png)
 
-**Release 1.4 (clock gates for power) is in progress at the head, and is not signed off.**
-The head gates the idle register banks and meets the 68.0 mW power goal with 49.7 mW (release
-1.3: 81.2 mW). Its last full build, run clean-12 (`make signoff` from a clean checkout of
-0a5322c, `runs/clean.rst`), passes setup and hold in every mode and corner, but two items are
-over their limits: the project's clock report reads 0.632 ns of `clk_core` skew at the slow
-corner against 0.6 ns, and the sign-off tool's `electrical` check finds one net 15 ps over its
-slew limit. Both stand in `signoff/pending`, and `runs/release_1_4.rst` gives their causes. The
-last signed-off design is release 1.3, described below; the sections on release 1.3 and earlier
-describe their own commits, not the head.
+**Release 1.4 (clock gates for power) is commit b147720, and the design is signed off.** It
+gates the idle register banks and draws 49.7 mW over the record stream against the 68.0 mW goal
+(release 1.3: 81.2 mW). Run clean-14 (`runs/clean.rst`) gives SIGNOFF PASS on the functional
+workload (every check, the kit's extra DRC rules and the record check included) and on the
+shift workload (power and IR), the project's own checks pass on the same database (shift
+simulation, four-state reset check, result register timing, clock report, hold report, views
+with their read-back), `signoff run signoff/manus_ra.toml --release` passes, and
+`signoff/pending` is empty. Clean-14 did not start from an empty build folder: it is a clone of
+da66052 that took the routed database of clean-13, a clean checkout of 249869d whose flow up to
+routing is the same, and built the ECO and everything after it; clean-13 itself failed in the
+ECO. No `make signoff` from a clean checkout of b147720 has been run. Release 1.4 is rebuilt from
+a clean checkout of b147720 with `make signoff` (build/ empty or linked to an empty cache
+folder, `JOBS=8 NUM_CORES=8`, about three and a half hours). The worst setup slack is +0.002 ns
+at the slow corner in `func`.
 
 **Release 1.3 (result parity in the RTL, every layer built again) is commit 4355fe2, and the
 design is signed off.** One `make signoff` from a clean checkout of that commit (run clean-06,
@@ -62,7 +67,7 @@ Release 1.4 clocks the register banks that hold their value most of the time thr
 clock gates, to cut the power over the record stream to at most 68.0 mW. It is an all-layer
 release of release 1.3's RTL on its floorplan, outline, pins, grid, spare rule and flow. No
 port, word or cycle changes, and the testbench and the workload cases are release 1.3's. This
-section describes the head; release 1.4 is not signed off yet.
+section describes commit b147720, signed off by run clean-14.
 
 - **Gates from the enables.** The flow runs its own synthesis script (`flow/synth.tcl`): the
   stock steps, with Yosys `clockgate` on `sg13g2_slgcp_1` ahead of the flop mapping. A bank is
@@ -92,27 +97,31 @@ section describes the head; release 1.4 is not signed off yet.
   script to fail on them. `make result-slack` also times the enable of the result register's
   gate. The power goal stands as a `[[goal]]` in `signoff/manus_ra.toml`.
 
-| Figure | Release 1.4 at the head (clean-12, not signed off) | Release 1.3 (clean-06) |
+- **Closure on the routed database.** The ECO stage (`flow/eco.tcl`) puts `sg13g2_buf_1` cells
+  ahead of the gate or leaf of a `clk_core` branch whose registers arrive more than 0.5 ns ahead
+  of the latest, sizes up the driver of a net over its slew or load limit after each routing
+  round, and moves an SRAM pin buffer beside its pin also at the core's edge. In clean-12 a
+  branch of nine registers gave 0.632 ns of skew and one net was 15 ps over its slew limit.
+
+| Figure | Release 1.4 (clean-14, b147720) | Release 1.3 (clean-06) |
 |---|---|---|
 | Power, functional workload, record stream, typical corner (goal at most 68.0 mW) | 49.7 mW: clock 21.4, sequential 10.7, combinational 2.7, macros 14.8 | 81.2 mW: 33.7, 29.9, 2.7, 14.8 |
 | Functional gates | 313 synthesized, 562 after the clones, over 4,323 of 5,943 registers | none |
-| Setup, `func`, slow, typical, fast | +0.279, +0.918, +1.136 ns | +0.336, +0.827, +1.069 ns |
-| Setup, `shift` and `capture`, slow | +0.685 ns | +0.311 ns |
-| Hold, every mode, fast | +0.097 ns; no endpoint under 50 ps (hold report) | +0.083 ns |
-| Skew within `clk_core`, slow and fast (clock report, limit 0.6 ns) | 0.632 ns (fails), 0.255 ns | 0.493, 0.229 ns |
-| Skew within shift groups 0 to 3, slow | 0.339, 0.386, 0.480, 0.396 ns | 0.075, 0.299, 0.185, 0.186 ns |
-| Gate enables, worst setup and hold (clock report) | +0.564 ns slow, +0.274 ns fast | (no gates) |
-| Result register, slow, `func` (limit +0.25 ns) | D pins +2.343 ns, gate enable +2.395 ns | +1.333 ns |
+| Setup, `func`, slow, typical, fast | +0.002, +0.928, +1.142 ns | +0.336, +0.827, +1.069 ns |
+| Setup, `shift` and `capture`, slow | +0.714 ns | +0.311 ns |
+| Hold, every mode, fast | +0.098 ns; no endpoint under 50 ps (hold report) | +0.083 ns |
+| Skew within `clk_core`, slow and fast (clock report, limit 0.6 ns) | 0.467, 0.206 ns | 0.493, 0.229 ns |
+| Skew within shift groups 0 to 3, slow | 0.337, 0.370, 0.439, 0.238 ns | 0.075, 0.299, 0.185, 0.186 ns |
+| Gate enables, worst setup and hold (clock report, `func`) | +0.510 ns slow, +0.267 ns fast | (no gates) |
+| Result register, slow, `func` (limit +0.25 ns) | D pins +2.329 ns, gate enable +2.368 ns | +1.333 ns |
 | Hold buffers | 4.81% (2,343 cells) | 1.56% (731 cells) |
-| Electrical | one net 15 ps over its slew limit (fails) | pass |
-| Static IR, functional | 0.76% (9.1 mV) | 1.18% (14.1 mV) |
-| Final cell area, placed cells, utilization | 795,326 um2; 39,517; 54.80% | 764,318 um2; 44,278; 53.74% |
+| Static IR, functional and shift | 0.76% (9.1 mV), 0.52% (6.3 mV) | 1.18% (14.1 mV), 0.39% (4.7 mV) |
+| Final cell area, placed cells, utilization | 795,123 um2; 39,507; 54.79% | 764,318 um2; 44,278; 53.74% |
 
-![Release 1.4 at the head: functional clock gates (dots) and group gates (rings) over the placed cells, run clean-12](runs/release_1_4_gates.png)
+![Release 1.4: functional clock gates (dots) and group gates (rings) over the placed cells, run clean-14](runs/release_1_4_gates.png)
 
-The run record is `runs/release_1_4.rst`. Done: clock gating with the power goal met, setup,
-hold, IR, DRC, LVS and the result register's timing. Open: the `clk_core` skew at the slow
-corner, one slew miss, the record of the figures and `--release` (last section).
+The run record is `runs/release_1_4.rst`. The worst setup path, +0.002 ns, runs from
+`u_alloc.notice_assigned[7]` to the memory enable of `u_bitmap0_p01`; the next is +0.130 ns.
 
 ## Release 1.3
 
@@ -291,8 +300,10 @@ clean `make signoff` and `--release`, with the figures below. Open: see the last
 
 ## Targets and results
 
-Release 1.3 figures come from run clean-06 (commit 4355fe2), release 1.1 figures from run
-clean-04 (commit 7e0382d), unless the row names another source. Release 1.0's figures (run
+Release 1.4's figures (run clean-14, commit b147720) are in its section above and in
+`runs/release_1_4.rst`; every target of this table holds for it. Release 1.3 figures come from
+run clean-06 (commit 4355fe2), release 1.1 figures from run clean-04 (commit 7e0382d), unless
+the row names another source. Release 1.0's figures (run
 clean-02, commit b889090) are in `runs/clean.rst`.
 
 | Target | Specification | Release 1.3 (clean-06) | Release 1.1 (clean-04) |
@@ -458,29 +469,29 @@ uses the scripts in `eco/` (`eco/README.rst`).
 
 ## Open items
 
-- Release 1.4 is not signed off. Clean-12's `clk_core` skew at the slow corner is 0.632 ns
-  against 0.6 ns: nine registers of one pool entry, behind `clock_gate_184`, arrive 0.15 ns
-  ahead of every other register after routing. Their gate is clocked from a group 3 leaf
-  780 um away, and they were not early on the CTS database, so the routed branch is faster than
-  the estimate that the tree builder balanced; this was not traced further. Without them the
-  spread is 0.480 ns. The `electrical` check finds `_28631_` to `_28633_/A2` at 2.522 ns of slew
-  against 2.507 ns, which the ECO's last reroute left and no routing round re-checks. Both rows
-  stand in `signoff/pending`; the fixes (a delay on such a branch and a slew repair after the
-  ECO's routing, as scripted ECO steps) are not written. `runs/signoff.csv` still holds release
-  1.3's figures, and no `--release` run was made for release 1.4.
+- Release 1.4 was signed off by clean-14, which resumed from clean-13's routed database at a
+  later commit; no `make signoff` from an empty build folder at b147720 has been run (first
+  section). The worst setup slack at the slow corner in `func` is +0.002 ns, from
+  `u_alloc.notice_assigned[7]` to `u_bitmap0_p01`'s `A_MEN`, after +0.264 ns on the ECO's first
+  routing round. Four more paths into the bitmaps lie under +0.33 ns. They were not traced
+  further.
+- The ECO repairs setup to a 0.4 ns margin before each reroute, and reroutes every net, yet
+  the worst setup after its rounds read +0.231, -0.046, +0.041 and +0.250 ns in clean-13 and
+  +0.264 and +0.002 ns in clean-14: the margin does not hold through a full reroute, and why was
+  not traced.
 - The tree builder's latency balancing put 205 `sg13g2_buf_16` delay cells on the ungated part
   of the clock trees (173 on `clk_core`), which switch on every edge and draw 4.43 mW of
   the functional power (`flow/power_groups.py`). Smaller delay cells, or balancing below the
   group gates, were not tried.
-- The shift workload's power rose from 25.1 to 30.7 mW (clean-12), since every functional gate is
+- The shift workload's power rose from 25.1 to 30.7 mW (clean-14), since every functional gate is
   open in shift. Its IR drop stays under the limit.
 - In shift, 1,883 D-pin paths crossed shift groups or trees on the release 1.4 CTS database of
   cts-01 (release 1.3: 167). They meet hold in every mode and corner, and were not traced.
 - The spare inventory no longer offers gated leaves to spare flops, so the nearest free leaf of
-  a spare flop lies up to 771 um away on clean-12's layout (`flow/spare_inventory.py`; release
+  a spare flop lies up to 771 um away on clean-14's layout (`flow/spare_inventory.py`; release
   1.1: 609 um to any leaf with a free load).
 - `tests/gates/bad_inputs.sh` is not part of CI. It was run on the CTS database of clean-09 and
-  on the final database of clean-12, where each script failed as expected.
+  on the final databases of clean-12 and clean-14, where each script failed as expected.
 - The fanout tree (`flow/fanout_tree.tcl`) was judged at placement with ideal clocks and on
   clean-12's routed result. Its threshold of 1,500 um picks only `freeze_group[2]`; the other
   registers with long chains (`freeze_group[1]` at 1,163 um, three readback hold registers at
