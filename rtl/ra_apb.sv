@@ -202,19 +202,25 @@ module ra_apb #(
   end
 
   // CONFIGURATION HANDSHAKE
+  logic        cfg_taken;
   logic        cfg_ack_apb;
   logic        cfg_snapshot;
   logic [15:0] bit_threshold_hold;
   logic [3:0]  block_threshold_hold;
   logic [39:0] budget_hold;
 
-  assign cfg_snapshot = cfg_req_seen & !cfg_ack_apb;
+  assign cfg_snapshot = cfg_req_seen & !cfg_taken;
 
+  // The acknowledge follows the snapshot by one pclk cycle. A snapshot taken as the APB reset
+  // asserts can hold a mix of old values and defaults, and the delay lets the core see that
+  // reset before it sees the acknowledge.
   always_ff @(posedge pclk or negedge core_rst_apb_n) begin
     if (!core_rst_apb_n) begin
+      cfg_taken <= 1'b0;
       cfg_ack_apb <= 1'b0;
     end else begin
-      cfg_ack_apb <= cfg_req_seen;
+      cfg_taken <= cfg_req_seen;
+      cfg_ack_apb <= cfg_req_seen & cfg_taken;
     end
   end
 

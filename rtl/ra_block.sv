@@ -102,6 +102,17 @@ module ra_block #(
   logic       start_new;
   logic       drained;
 
+  // The APB reset's assertion reaches this domain asynchronously, so the state machine and the
+  // loads behind it read it only through two more flops.
+  logic apb_up;
+
+  ra_sync u_apb_reset_view (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (apb_rst_core_n),
+    .q    (apb_up)
+  );
+
   assign start_new = start_req & ~start_ack & (state == RUN);
   assign drained = ingress_idle & record_idle & scan_idle & alloc_idle & egress_idle & ~bad_pending;
 
@@ -132,7 +143,7 @@ module ra_block #(
           end
         end
         FETCH: begin
-          if (!apb_rst_core_n) begin
+          if (!apb_up) begin
             state <= REFETCH;
             cfg_req <= 1'b0;
           end else if (cfg_ack) begin
@@ -146,7 +157,7 @@ module ra_block #(
           end
         end
         RELEASE: begin
-          if (!apb_rst_core_n) begin
+          if (!apb_up) begin
             state <= REFETCH;
           end else if (!cfg_ack) begin
             state <= RUN;
@@ -154,7 +165,7 @@ module ra_block #(
         end
         // A fetch cut by an APB reset starts again once that reset has ended
         REFETCH: begin
-          if (apb_rst_core_n && !cfg_ack) begin
+          if (apb_up && !cfg_ack) begin
             state <= FETCH;
             cfg_req <= 1'b1;
           end
@@ -173,7 +184,7 @@ module ra_block #(
   assign clear_all = state == CLEAR;
   assign die_clear = (state == CLEAR) & ~clear_count[8];
   assign die_clear_word = clear_count[7:0];
-  assign free_load = (state == RELEASE) & apb_rst_core_n & ~cfg_ack;
+  assign free_load = (state == RELEASE) & apb_up & ~cfg_ack;
 
   // STATUS
   logic format_sticky;
