@@ -184,7 +184,7 @@ offered, or zero after a core reset. Bits 31:30 give the type.
    * - 31:30
      - 2'b01
    * - 29
-     - ``PARITY`` in releases 1.2 and 1.3, zero in releases 1.0 and 1.1
+     - ``PARITY``
    * - 28:20
      - zero
    * - 19:16
@@ -205,7 +205,7 @@ The two masks are disjoint.
    * - 31:30
      - 2'b10
    * - 29
-     - ``PARITY`` in releases 1.2 and 1.3, zero in releases 1.0 and 1.1
+     - ``PARITY``
    * - 28
      - zero
    * - 27:23
@@ -218,18 +218,14 @@ The two masks are disjoint.
 Verdicts leave in block order, one for every block, and spare words in assignment order. The
 interleaving of the two is free. Every verdict is offered at most 270 ``clk_core`` cycles after
 its ``last`` record enters the pin register (the cycle after the transfer), while ``res_ready``
-stays high.
+stays high and has been high since the die start. Spare words that a stall of ``res_ready``
+leaves queued can freeze the solver after ``res_ready`` rises, and a freeze adds its length to
+the bound.
 
-In releases 1.2 and 1.3 ``PARITY`` is set so that the whole 32-bit word holds an even number of
-ones. Exactly one of bits 31:30 is set, so ``PARITY`` is the inverted XOR of the payload (bits
-19:0 of a verdict word, 27:0 of a spare word). It is loaded with its word and held with it, so it
-changes only when a new word is offered and stays steady while ``res_valid`` is high and
-``res_ready`` low. Releases 1.0 and 1.1 send bit 29 as zero, and every other bit is the same in
-all four releases.
-
-Release 1.3 carries ``PARITY`` in the RTL. Release 1.2 added it as a metal-only change on the
-release 1.1 layout and missed setup at 120 MHz, so it is not signed off (Manus-RA specification,
-section Result parity).
+``PARITY`` is set so that the whole 32-bit word holds an even number of ones. Exactly one of
+bits 31:30 is set, so ``PARITY`` is the inverted XOR of the payload (bits 19:0 of a verdict
+word, 27:0 of a spare word). It is loaded with its word and held with it, so it changes only
+when a new word is offered and stays steady while ``res_valid`` is high and ``res_ready`` low.
 
 APB
 ---
@@ -239,6 +235,9 @@ The slave follows APB with wait states. A transfer starts with ``apb_psel`` high
 ``apb_pslverr`` is valid in that cycle only. Local registers answer in the first cycle of the
 access phase. Core registers are read from the core by handshake, and ``apb_pready`` stays low
 until the answer has crossed back, about eight ``pclk`` cycles when the core's macro is free.
+An access whose setup phase begins in the ``pclk`` cycle in which ``presetn`` rises, or in the
+next, gets up to two more wait states, since the slave leaves its reset at the second ``pclk``
+edge after ``presetn`` rises.
 
 No transfer completes while ``presetn`` is low. Writes to fields that a register does not hold
 are dropped, and those bits read as zero.
@@ -340,7 +339,7 @@ STATUS
    * - FORMAT_ERROR
      - a record with a nonzero reserved field was taken since the last die start
    * - CORE_RESET
-     - the core is in reset or has just left it
+     - the core is in reset, or ``rst_core_n`` rose less than four ``pclk`` edges ago
 
 STATUS shows the core's state through a synchronizer, up to four ``pclk`` cycles late. During
 a core reset it reads CORE_RESET = 1 and READY = STARTING = 0. After a START write, a STATUS
@@ -362,14 +361,21 @@ Error responses
      - ``apb_pslverr``, no effect
    * - CTRL with START while CORE_RESET reads 1
      - ``apb_pslverr``, no die start
-   * - CTRL with START while a die start runs
+   * - CTRL with START while a die start runs and CORE_RESET reads 0
      - okay, ignored
-   * - core register while CORE_RESET is 1 or READY is 0
+   * - core register read while CORE_RESET reads 1
      - ``apb_pslverr`` at once, data 0
+   * - core register read while READY is 0 and CORE_RESET 0
+     - ``apb_pslverr``, data 0, when the core answers, unless the die start has ended before the
+       core serves the read
    * - core register, the core reset asserts before the answer arrives
      - ``apb_pslverr``, data 0
    * - core register, a die start begins before the core serves it
      - ``apb_pslverr``, data 0
+
+Apart from the wait states as the APB reset ends, every response comes in the first cycle of
+the access phase, except a core register read while CORE_RESET reads 0, which ends when the
+core answers or a core reset cuts it.
 
 Handshakes
 ~~~~~~~~~~
@@ -377,11 +383,13 @@ Handshakes
 Three four-phase handshakes cross between ``pclk`` and ``clk_core`` (request rises, acknowledge
 rises, request falls, acknowledge falls), each level through a two-flop synchronizer.
 
-* START: the APB write completes at once and raises the request. The core begins a die start
-  when it sees the request rise while a die is running.
+* START: the APB write completes at once. While CORE_RESET reads 0, a START is ignored when
+  STATUS.STARTING reads 1 in its setup phase, or when an earlier START has not yet shown
+  STARTING, and begins a die start otherwise. The slave then raises the request, and the core
+  begins the die start when it sees the request rise while a die is running.
 * Configuration: during a die start the core requests the configuration. The APB side copies
   BIT_THRESHOLD, BLOCK_THRESHOLD and both budget registers into hold registers at one ``pclk``
-  edge and acknowledges, and the core latches the copy.
+  edge and acknowledges one ``pclk`` cycle later, and the core latches the copy.
 * Readback: the APB side holds the address and COUNTER_SELECT and requests, the core reads and
   holds the word and an error flag, and acknowledges.
 

@@ -191,7 +191,9 @@ cycle after it, which is correct because the macro holds its output until the ne
 that port and no port is read while frozen. Result pops are left out of the freeze decision so
 that ``res_ready`` does not reach the freeze tree, at the cost of one entry of queue space.
 
-The depth is chosen so that the queue never freezes while ``res_ready`` is high. The worst
+The depth is chosen so that the queue never freezes while ``res_ready`` has been high since the
+die start. Spare words that a stall of ``res_ready`` leaves queued can still freeze the solver
+after ``res_ready`` rises. The worst
 burst is a group that hands out its last spares eight to a slice, followed by the next group
 handing out one spare in each of its first slices. The queue drains one word a cycle, so the
 eight-word entries pile up the single ones behind them. A cycle model of the queue (entries
@@ -351,7 +353,9 @@ completes its handshake and is ignored.
 3. Fetch. ``cfg_req`` is raised and the configuration is latched when ``cfg_ack`` is seen, with
    each budget limited to ``SPARES``. If the APB reset is seen at any time before ``cfg_ack``
    falls, the request is withdrawn and the fetch restarts once that reset has ended, so it
-   fetches the defaults.
+   fetches the defaults. The state machine and ``free_load`` see the APB reset only through
+   ``u_apb_reset_view``, two flops behind ``u_apb_reset_in_core``, so one reset edge moves
+   them all alike.
 4. Run. The free counts are loaded from the budgets, READY rises and ``rec_ready`` follows.
 
 STATUS.STARTING is 1 from step 1 to step 3.

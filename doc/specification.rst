@@ -329,13 +329,14 @@ S5, one registered freeze enable stops scan issue and holds S1 to S6, the word c
 the has-spare write register and R0 to R3 together, so that their relative timing is kept. The
 ingress then holds records in its skid buffer and ``rec_ready`` falls.
 
-The queue must fill only while ``res_ready`` is low. With ``res_ready`` high it drains one word
-a cycle, and the worst burst is a group that assigns its last spares eight to a slice followed
-by the next group assigning one spare in each of its first slices. Such a burst leaves at most
-``SPARES`` slices pending, and verdicts can take output cycles meanwhile. A cycle model of the
-queue with the one-cycle push lag and four verdict slots peaks at ``SPARES + 1`` entries (25 at
-``SPARES`` = 24). The spare queue has 32 entries, so it freezes only while ``res_ready`` is
-low, at every ``SPARES`` from 12 to 24.
+The queue must fill only after a stall of ``res_ready``. With ``res_ready`` high it drains one
+word a cycle, and the worst burst is a group that assigns its last spares eight to a slice
+followed by the next group assigning one spare in each of its first slices. Such a burst leaves
+at most ``SPARES`` slices pending, and verdicts can take output cycles meanwhile. A cycle model
+of the queue with the one-cycle push lag and four verdict slots peaks at ``SPARES + 1`` entries
+(25 at ``SPARES`` = 24). The spare queue has 32 entries, so it never freezes while
+``res_ready`` has been high since the die start, at every ``SPARES`` from 12 to 24. Spare words
+that a stall of ``res_ready`` leaves queued can freeze the solver after ``res_ready`` rises.
 
 Block sequencing
 ----------------
@@ -397,9 +398,9 @@ Throughput
 Let block N's ``last`` sit in the pin register at cycle 0 and block N+1 follow at one record a
 cycle. N's slice 255 is read at +257. N+1's record ``k`` reaches R0 at ``k + 1``, so with 256
 records its ``last`` R0 is at +257 and its gate is met exactly. A notice moves every later
-record by one cycle and only adds slack. With ``res_ready`` high and blocks of at least 256
-records, the ingress therefore stalls only for notices, one cycle for each slice 0 to 249 that
-assigns spares. A block of 255 records waits one cycle.
+record by one cycle and only adds slack. With ``res_ready`` high since the die start and blocks
+of at least 256 records, the ingress therefore stalls only for notices, one cycle for each slice
+0 to 249 that assigns spares. A block of 255 records waits one cycle.
 
 Ready path
 ~~~~~~~~~~
@@ -451,7 +452,7 @@ Clocks, modes and resets
      - 0.3 ns
      - shift and capture only
 
-Hold uncertainty is 0.05 ns on every clock.
+Hold uncertainty is 0.05 ns on every clock. The block is specified at these rates only.
 
 .. list-table::
    :header-rows: 1
@@ -475,15 +476,19 @@ Hold uncertainty is 0.05 ns on every clock.
      - ``test_clk`` on every group
 
 Each reset asserts asynchronously and is released through a two-flop synchronizer of its own
-domain. Each domain also sees the other domain's reset through a synchronizer of its own. In
-test mode the synchronizers pass the reset straight from the pin.
+domain. Each domain also sees the other domain's reset through a synchronizer of its own, and
+reads it as data only through two more flops, because that synchronizer's output asserts at any
+point of the clock cycle. In test mode the synchronizers pass the reset straight from the pin.
 
 * Core reset alone clears the ``clk_core`` domain, holds ``rec_ready`` and ``res_valid`` low,
   then runs a die start. The APB registers keep their values. Accesses to core registers end
-  with ``apb_pslverr`` until ``STATUS.READY`` is 1, and a START is refused.
+  with ``apb_pslverr`` until ``STATUS.READY`` is 1, and a START is refused while
+  ``STATUS.CORE_RESET`` reads 1 and ignored for the rest of that die start.
 * APB reset alone returns the APB registers to their defaults. The core keeps its configuration
   and keeps running, and an open handshake runs to its end. A configuration fetch that an APB
-  reset cuts is made again after it, and then takes the defaults.
+  reset cuts is made again after it, and then takes the defaults. The APB slave raises the
+  fetch's acknowledge one ``pclk`` cycle after it takes the snapshot, so the core sees an APB
+  reset that asserts as the snapshot is taken before it sees the acknowledge.
 * Both together act as each alone. The die start waits in its fetch until the APB reset has
   ended, whichever reset ends first.
 
@@ -501,8 +506,9 @@ by the other domain, which must see the reset at its clock edges before it ends:
 * A core reset reaches the APB slave through ``u_core_reset_in_apb`` and two more flops. Up to
   one ``pclk`` period passes before the first edge, two more before the slave sees the reset,
   and one more before it ends a cut access with ``apb_pslverr``, so 80 ns in all.
-* An APB reset reaches the core through ``u_apb_reset_in_core``, which the core's fetch samples
-  at its next ``clk_core`` edge, well within 80 ns.
+* An APB reset reaches the core through ``u_apb_reset_in_core`` and two more flops
+  (``u_block.u_apb_reset_view``). The fetch sees it within three ``clk_core`` periods (25 ns),
+  well within 80 ns.
 
 ``rst_core_n`` and ``presetn`` are therefore each held low for at least 80 ns (four ``pclk``
 periods). With that length a cut access has ended and ``STATUS.CORE_RESET`` reads 1 before the

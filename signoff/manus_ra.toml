@@ -18,7 +18,7 @@ gds = "$results/$final.gds"
 [[allow]]
 what = "constant_output"
 names = ["res_data[28]"]
-reason = "bits 29:28 are zero in both result words (Manus-RA interface note, result words)"
+reason = "bit 28 is zero in both result words (Manus-RA interface note, result words)"
 
 
 # POWER
