@@ -14,12 +14,13 @@ all: place
 
 include tb/bench.mk
 include tb/egress.mk
+include tests/resets/resets.mk
 include flow/flow.mk
 
 # CI
 test: ci
 
-ci: model-test cases-check egress-bench broken-rtl xcheck bench-signoff place check-floorplan result-slack-place shift-sim-place early
+ci: model-test cases-check egress-bench broken-rtl xcheck reset-data bench-signoff place check-floorplan result-slack-place shift-sim-place early
 
 lock:
 	signoff lock

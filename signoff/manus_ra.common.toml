@@ -110,12 +110,14 @@ reason = "STATUS levels read over APB; each bit is read alone, so a bit may lag 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_core_reset_in_apb.first_stage", "u_core_reset_in_apb.second_stage"]
 modes = ["func"]
 reason = "core reset, asserted asynchronously and released through a two-flop synchronizer in each domain"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
+to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage", "u_apb_reset_in_core.first_stage", "u_apb_reset_in_core.second_stage"]
 modes = ["func"]
 reason = "APB reset, asserted asynchronously and released through a two-flop synchronizer in each domain"
 
