@@ -14,13 +14,14 @@ all: place
 
 include tb/bench.mk
 include tb/egress.mk
+include tb/fetch_reset.mk
 include tests/resets/resets.mk
 include flow/flow.mk
 
 # CI
 test: ci
 
-ci: model-test cases-check egress-bench broken-rtl xcheck reset-data bench-signoff place check-floorplan result-slack-place shift-sim-place early
+ci: model-test cases-check egress-bench broken-rtl fetch-reset xcheck reset-data bench-signoff place check-floorplan result-slack-place shift-sim-place early
 
 lock:
 	signoff lock
@@ -43,7 +44,7 @@ signoff: eco
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/full || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D workload=shift -D power_mode=shift --only power,ir -j $(JOBS) \
 	  --out $(BUILD)/signoff/shift || status=1; \
-	$(MAKE) --no-print-directory shift-sim xcheck result-slack clock-report hold-report views || status=1; \
+	$(MAKE) --no-print-directory shift-sim xcheck-final result-slack clock-report hold-report views || status=1; \
 	exit $$status
 
 # Each corner reads the ECO stage's last extraction, with the corner's wire capacitance.

@@ -426,7 +426,7 @@ A die start follows an APB START command, and runs by itself after every core re
 5. ``STATUS.READY`` and ``rec_ready`` rise.
 
 When ``READY`` rises, every result of the previous die has left and nothing of it remains. The
-start takes the drain, 512 cycles and the fetch, which is about 25 core cycles.
+start takes the drain, 512 cycles and the fetch, which is about 28 core cycles.
 
 Clocks, modes and resets
 ------------------------
