@@ -155,7 +155,7 @@ $(FLOW_RESULTS)/3_place.odb: flow/scan_stitch.tcl flow/scan_gates.tcl flow/spare
 $(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb
 	echo "read_db $<; write_verilog $@" | openroad -no_init -exit
 
-.PHONY: shift-sim shift-sim-place xcheck result-slack result-slack-place
+.PHONY: shift-sim shift-sim-place xcheck xcheck-final result-slack result-slack-place
 
 # RESULT REGISTER SETUP
 # The output register and its parity bit keep 0.25 ns at the slow corner in func, placed and
@@ -180,3 +180,6 @@ shift-sim-place: $(FLOW_RESULTS)/3_place.v
 
 xcheck:
 	$(PYTHON) tests/xcheck/xcheck.py --work $(BUILD)/xcheck
+
+xcheck-final: $(FINAL_RESULTS)/6_final.odb
+	$(PYTHON) tests/xcheck/xcheck.py --netlist $(FINAL_RESULTS)/6_final.v --work $(BUILD)/xcheck/final
