@@ -467,6 +467,105 @@ delay_early_branches
 lassign [clock_spread] low high
 puts [format "ECO: clk_core arrivals %.3f to %.3f ns, spread %.3f ns after %d branch buffers" $low $high [expr {$high - $low}] $::branch_buffers]
 
+# SHIFT GROUP 1
+# The APB gate shifts in group 1's phase, so in shift its registers count with those of
+# u_core_gate1, but its tree hangs from the APB clock mux, whose root the tree builder sizes for
+# pclk. In run clean-16 the APB registers arrived at 3.983 to 4.090 ns in shift and those of
+# u_core_gate1 at 3.442 to 3.845 ns, and the clock report read 0.647 ns of skew in group 1
+# against 0.6 ns. The test input of the earlier side's clock mux gets buffers until group 1
+# spreads at most 0.45 ns, as long as that side's latest register stays within 0.05 ns of the
+# other's. That input carries test_clk alone, so functional timing does not change, and the
+# other shift groups on the same mux move as one. Arrivals are those of test_clk with test_mode
+# held at 1 at the slow corner, which match the shift constraints.
+proc group_gate {iterm} {
+  for {set level 0} {$level < 80} {incr level} {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getFirstOutput] == "NULL"} {
+      return ""
+    }
+    set inst [[$net getFirstOutput] getInst]
+    if {[[$inst getMaster] getName] == "sg13g2_slgcp_1"} {
+      if {[regexp {^(u_core_gate\d|u_apb_gate)\.} [$inst getName] -> gate]} {
+        return $gate
+      }
+      set iterm [$inst findITerm CLK]
+    } else {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm == "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc shift_group1 {} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  set bounds [dict create u_core_gate1 {1e9 -1e9} u_apb_gate {1e9 -1e9}]
+  foreach pin [all_registers -clock test_clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set gate [group_gate $iterm]
+    if {![dict exists $bounds $gate]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    lassign [dict get $bounds $gate] low high
+    dict set bounds $gate [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+  }
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  return [concat [dict get $bounds u_core_gate1] [dict get $bounds u_apb_gate]]
+}
+
+set ::shift_buffers 0
+proc balance_shift_group1 {} {
+  lassign [shift_group1] core_low core_high apb_low apb_high
+  set spread [expr {max($core_high, $apb_high) - min($core_low, $apb_low)}]
+  puts [format "ECO: shift group 1, u_core_gate1 at %.3f to %.3f ns, u_apb_gate at %.3f to %.3f ns, spread %.3f ns" \
+    $core_low $core_high $apb_low $apb_high $spread]
+  if {$spread <= 0.5} {
+    return 0
+  }
+  if {$apb_high > $core_high} {
+    set mux u_core_clock_mux.u_mux
+    set need [expr {$apb_high - 0.45 - $core_low}]
+    set room [expr {$apb_high + 0.05 - $core_high}]
+  } else {
+    set mux u_apb_clock_mux.u_mux
+    set need [expr {$core_high - 0.45 - $apb_low}]
+    set room [expr {$core_high + 0.05 - $apb_high}]
+  }
+  set box [[sta::sta_to_db_inst [get_cells $mux]] getBBox]
+  set location [list [expr {double([$box xMin]) / $::units}] [expr {double([$box yMin]) / $::units}]]
+  set added 0.0
+  set count 0
+  while {$added < $need && $count < 4} {
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $mux/A1] -location $location \
+      -buffer_name shift_delay_$::shift_buffers
+    set driver [[[[sta::sta_to_db_inst [get_cells $mux]] findITerm A1] getNet] getFirstOutput]
+    set buffer [[$driver getInst] getName]
+    if {[[[$driver getInst] getMaster] getName] != "sg13g2_buf_1"} {
+      error "ECO: $mux/A1 is driven by $buffer, not by the buffer just inserted"
+    }
+    set delay [get_property [get_timing_edges -from [get_pins $buffer/A] -to [get_pins $buffer/X]] delay_max_rise]
+    incr ::shift_buffers
+    incr count
+    set added [expr {$added + $delay}]
+    if {$added > $room} {
+      break
+    }
+  }
+  lassign [shift_group1] core_low core_high apb_low apb_high
+  puts [format "ECO: %s/A1 delayed by %d buffers, %.3f ns; shift group 1 spread %.3f ns" $mux $count $added \
+    [expr {max($core_high, $apb_high) - min($core_low, $apb_low)}]]
+  return $count
+}
+
+balance_shift_group1
+
 # Setup is repaired to 0.4 ns, because the full reroute below can move a path by that much. In
 # route-07 a 614 um Metal5 wire to an SRAM enable came to lie beside a supply strap, its load
 # rose from 0.092 to 0.168 pF and the path from +0.107 to -0.210 ns. Nine endpoints lay under
@@ -639,7 +738,10 @@ for {set round 1} {1} {incr round} {
   lassign [clock_spread] low high
   set spread [expr {$high - $low}]
   puts [format "ECO: clk_core arrivals %.3f to %.3f ns, spread %.3f ns after routing round %d" $low $high $spread $round]
-  if {$count == 0 && $setup >= 0 && [llength $electrical] == 0 && $spread <= 0.55} {
+  lassign [shift_group1] core_low core_high apb_low apb_high
+  set shift_spread [expr {max($core_high, $apb_high) - min($core_low, $apb_low)}]
+  puts [format "ECO: shift group 1 spread %.3f ns after routing round %d" $shift_spread $round]
+  if {$count == 0 && $setup >= 0 && [llength $electrical] == 0 && $spread <= 0.55 && $shift_spread <= 0.55} {
     break
   }
   if {$round > 3} {
@@ -656,6 +758,9 @@ for {set round 1} {1} {incr round} {
     repair_electrical $electrical
   }
   if {$spread > 0.55 && [delay_early_branches] > 0} {
+    repair_timing -hold -hold_margin 0.05 -verbose
+  }
+  if {$shift_spread > 0.55 && [balance_shift_group1] > 0} {
     repair_timing -hold -hold_margin 0.05 -verbose
   }
   if {[sta::worst_slack -max] < 0} {
