@@ -504,3 +504,47 @@ plan:
        routing; run clean-14 with the ECO's branch delay (``clk_core`` 0.467 ns slow and 0.206 ns
        fast, shift groups at most 0.439 ns, gated less free between -0.117 and +0.047 ns; hold
        report in every mode, no endpoint under 50 ps). Closed.
+
+Release 1.5 findings: the APB reset into the fetch
+--------------------------------------------------
+
+Two faults were found in release 1.4 after its sign-off, by working cases through the reset
+paths and by reading what ``make signoff`` runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ``apb_rst_core_n`` falls at any point of a ``clk_core`` cycle, since the flops of
+       ``u_apb_reset_in_core`` are cleared straight from ``presetn``. The die-start state
+       machine branched on it in FETCH, RELEASE and REFETCH, and ``free_load`` carried it to the
+       free counts and to the configuration bank's gate enable. A die assigns all 24 spares of
+       group 7, and START is written. ``presetn`` falls inside the setup and hold window of the
+       edge that ends FETCH: the three state flops can choose REFETCH and RELEASE separately, so
+       RUN can follow without ``free_load``, and each configuration flop can take the old value
+       or the snapshot. The die then runs with ``free[7]`` at 0 and retires every plane with
+       one new failing column of group 7, with READY at 1.
+     - high
+     - The core reads the APB reset through ``u_block.u_apb_reset_view``, two flops on
+       ``clk_core``, and the APB side raises ``cfg_ack`` one ``pclk`` cycle after the snapshot,
+       so that a snapshot taken as the reset asserts is never latched. The crossing entries of
+       both resets name only their synchronizer flops.
+     - ``make reset-data`` (fails on the unmended fetch with 226 reset reads, passes on release
+       1.5), ``make fetch-reset`` (351 trials on release 1.5; it passes release 1.4's RTL too),
+       run clean-16. The tool's ``crossings`` check cannot show this case (``signoff/pending``).
+   * - 2
+     - ``make signoff`` ran the four-state reset check on the RTL, so the 562 functional clock
+       gates, their latches without reset and the stitched chains of the delivered netlist were
+       never simulated from reset. The netlist path of the check took only cells with ``df`` in
+       their names and skipped every latch without saying so.
+     - medium
+     - ``make signoff`` runs the check on the ECO stage's ``6_final.v``, and the check classes
+       every cell by the kit's model and fails on a cell that it cannot class.
+     - release 1.4's ECO netlist (clean-15, 5 of 5; a copy with one reset tied off fails all
+       five control outputs), run clean-16

@@ -338,3 +338,27 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - 0 (extra rules included)
      - 795,123
      - ``clean.rst``, ``release_1_4.rst``
+   * - clean-15
+     - b147720
+     - ``make signoff`` from a clean checkout of release 1.4 and an empty build folder; SIGNOFF
+       PASS on both workloads, project checks pass, ``--release`` PASS; every figure equal
+       to clean-14's
+     - +0.002 (sign-off)
+     - 0
+     - +0.098 (fast)
+     - 0
+     - 0 (extra rules included)
+     - 795,123
+     - ``clean.rst``
+   * - clean-16
+     - fae7896 to dfaf82d
+     - ``make eco`` from an empty build folder on the mended RTL; the clock report failed on shift
+       group 1 (0.647 ns); ECO again with the shift group step at abb13cd; ``make signoff`` at
+       dfaf82d: SIGNOFF PASS on both workloads, project checks and ``--release`` pass, release 1.5
+     - +0.282 (sign-off)
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0 (extra rules included)
+     - 786,018
+     - ``clean.rst``, ``release_1_5.rst``

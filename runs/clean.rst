@@ -633,3 +633,56 @@ included::
 and on the shift workload (power 30.7 mW, IR 0.52%), and every project check passed with the
 figures above (make exit 0). Beside it, ``signoff run signoff/manus_ra.toml --release -j 8`` on
 the same database gave SIGNOFF PASS (30 passed, 18 minutes), with ``signoff/pending`` empty.
+
+clean-15 (commit b147720): release 1.4 from an empty build folder
+-----------------------------------------------------------------
+
+Clean-15 cloned ``b147720``, linked ``build/`` to an empty cache folder and ran ``make signoff
+JOBS=8 NUM_CORES=8`` (159 minutes, beside other runs). The flow and the ECO repeated clean-14's
+steps exactly: three branch buffers (spread 0.634 to 0.478 ns), all 46 far SRAM pin buffers
+moved beside their pins, two routing rounds. It gave SIGNOFF PASS on the functional workload,
+the kit's extra DRC rules and ``record`` included, so every recorded figure matches clean-14's
+within the record's tolerance::
+
+    PASS  lvs          12 of 12 items passed, 737 s
+    PASS  drc          3 of 3 items passed, 1894 s
+    SIGNOFF PASS manus_ra: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and on the shift workload (30.71 mW, IR 0.52%). The figures read from the reports equal
+clean-14's to the last digit: power 49.72 mW, setup +0.002 ns, hold +0.098 ns, cell area
+795,123 um2, functional IR 0.76%. The project's own checks passed with clean-14's figures: shift
+simulation 16 of 16 on the final netlist, four-state check 4 of 4 on the RTL (the check that
+``b147720`` runs), result register +2.329 ns and its gate +2.368 ns, clock report (``clk_core``
+0.467 and 0.206 ns, shift groups at most 0.439 ns), hold report (least +0.098 ns, no endpoint
+under 50 ps) and the views with their read-back (make exit 0). ``signoff run
+signoff/manus_ra.toml --release -j 8`` on the same database gave SIGNOFF PASS (30 passed, 25 minutes, beside two other runs).
+
+clean-16 (commits fae7896, abb13cd and dfaf82d): release 1.5 signed off
+-----------------------------------------------------------------------
+
+Clean-16 cloned ``fae7896``, the mended RTL, linked ``build/`` to an empty cache folder and ran
+``make eco JOBS=8 NUM_CORES=8`` (synthesis to the ECO's final database). It then pulled
+``2b16c8e`` and ran ``make signoff``; the commits between change tests and documents only, so no
+stage of the flow ran again. The sign-off failed only on ``record``, whose figures were release
+1.4's, and the clock report failed on shift group 1 (0.647 ns at the slow corner, the APB
+registers late against those of ``u_core_gate1``; ``runs/release_1_5.rst``, section Closure).
+
+At ``abb13cd`` the ECO balances shift group 1, and ``make eco`` built the ECO stage again on the
+same routed database (63 minutes): two buffers on ``u_core_clock_mux``'s test input, spread
+0.626 to 0.444 ns, two routing rounds, +0.253 ns of setup and a group 1 spread of 0.470 ns on
+its own extraction. ``signoff run --record`` with every check but ``drc``, ``lvs``, ``mutants``,
+``gatesim`` and ``equiv`` wrote ``runs/signoff.csv`` (every one of those checks passed), and
+commit ``dfaf82d`` holds it. The same clone then pulled ``dfaf82d`` and ran ``make signoff
+JOBS=8 NUM_CORES=8`` (48 minutes), which left the ECO's results as they were::
+
+    PASS  drc          3 of 3 items passed, 2106 s
+    PASS  record       35 of 35 items passed, 0 s
+    SIGNOFF PASS manus_ra: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The shift workload passed (29.9 mW, IR 0.46%), and every project check passed (make exit 0):
+shift simulation 16 of 16 and the four-state check 5 of 5 on the final netlist, result register
++2.326 ns, clock report (``clk_core`` 0.483 and 0.225 ns, shift groups at most 0.470 ns), hold
+report (least +0.065 ns, no endpoint under 50 ps) and the views with their read-back.
+``signoff run signoff/manus_ra.toml --release -j 8`` on the same database gave SIGNOFF PASS
+(30 passed, 20 minutes). No ``make signoff`` of ``dfaf82d`` has started from an empty build
+folder; the build inputs of ``fae7896`` and ``abb13cd`` are those of ``dfaf82d`` stage by stage.

@@ -11,20 +11,30 @@ staggered-shift scan.
 
 ![Floorplan of release 1.3: SRAM macros, pin groups, placed cells and the spare islands (orange squares on the grid, magenta diamonds for the hot islands), run clean-06](runs/release_1_3_floorplan.png)
 
+**Release 1.5 (the APB reset into the fetch, four-state check of the delivered netlist) is
+commit dfaf82d, and the design is signed off.** The core reads the APB reset's assertion only
+through a synchronizer, the APB side acknowledges a configuration snapshot one `pclk` cycle
+after taking it, and `make signoff` runs the four-state reset check on the final netlist. Run
+clean-16 (`runs/clean.rst`) built the flow up to routing from an empty build folder at fae7896,
+whose flow inputs are the release commit's, built the ECO again at abb13cd, and ran
+`make signoff` at dfaf82d: SIGNOFF PASS on the functional workload (every check, the kit's
+extra DRC rules and the record check included) and on the shift workload, the project's own
+checks pass on the same database, and `--release` passes. `signoff/pending` holds one row, the
+`tool:` row for the crossings check (open items). Release 1.5 is rebuilt from a clean checkout of
+dfaf82d with `make signoff` (build/ empty or linked to an empty cache folder,
+`JOBS=8 NUM_CORES=8`, about two and a half hours beside other runs).
+
 **Release 1.4 (clock gates for power) is commit b147720, and the design is signed off.** It
 gates the idle register banks and draws 49.7 mW over the record stream against the 68.0 mW goal
-(release 1.3: 81.2 mW). Run clean-14 (`runs/clean.rst`) gives SIGNOFF PASS on the functional
-workload (every check, the kit's extra DRC rules and the record check included) and on the
-shift workload (power and IR), the project's own checks pass on the same database (shift
-simulation, four-state reset check, result register timing, clock report, hold report, views
-with their read-back), `signoff run signoff/manus_ra.toml --release` passes, and
-`signoff/pending` is empty. Clean-14 did not start from an empty build folder: it is a clone of
-da66052 that took the routed database of clean-13, a clean checkout of 249869d whose flow up to
-routing is the same, and built the ECO and everything after it; clean-13 itself failed in the
-ECO. No `make signoff` from a clean checkout of b147720 has been run. Release 1.4 is rebuilt from
-a clean checkout of b147720 with `make signoff` (build/ empty or linked to an empty cache
-folder, `JOBS=8 NUM_CORES=8`, about three and a half hours). The worst setup slack is +0.002 ns
-at the slow corner in `func`.
+(release 1.3: 81.2 mW). Run clean-14 (`runs/clean.rst`) signed it off, resuming from clean-13's
+routed database. Run clean-15 then built b147720 from an empty build folder with
+`make signoff JOBS=8 NUM_CORES=8` in 159 minutes: SIGNOFF PASS on the functional workload
+(every check, the kit's extra DRC rules and the record check included) and on the shift workload
+(power and IR), the project's own checks pass on the same database (shift simulation,
+four-state reset check on the RTL, result register timing, clock report, hold report, views
+with their read-back), and `signoff run signoff/manus_ra.toml --release` passes, with every
+figure equal to clean-14's. Release 1.4 is rebuilt the same way from a clean checkout of
+b147720. Its worst setup slack is +0.002 ns at the slow corner in `func`.
 
 **Release 1.3 (result parity in the RTL, every layer built again) is commit 4355fe2, and the
 design is signed off.** One `make signoff` from a clean checkout of that commit (run clean-06,
@@ -59,7 +69,82 @@ cache folder, `JOBS=8 NUM_CORES=8`), as clean-02 did.
 **RTL freeze:** the RTL of commit e9d6bf4 is frozen for releases 1.0 to 1.2. Release 1.3
 changes `rtl/ra_egress.sv` alone, for the reason that release 1.2's timing record gives
 (`runs/parity.rst`): parity cannot be added behind the spare queue's read mux at 120 MHz. Later
-RTL changes need a reason from a report, a review or a failing test.
+RTL changes need a reason from a report, a review or a failing test. Release 1.5 changes
+`rtl/ra_block.sv` and `rtl/ra_apb.sv`, for the fault in row 1 of the release 1.5 findings
+(`doc/design_review.rst`): the fetch read the APB reset's assertion unsynchronized.
+
+## Release 1.5
+
+Release 1.5 mends two faults found in release 1.4 after its sign-off, and is laid out again on
+release 1.4's floorplan, outline, pins, grid, spare rule, clock gates and flow. No port, word or
+register changes, and every cycle is release 1.4's but the die start's fetch, which takes three
+cycles more. This section describes commit dfaf82d, signed off by run clean-16
+(`runs/release_1_5.rst`).
+
+- **APB reset into the fetch.** The die-start state machine and `free_load` read
+  `apb_rst_core_n`, the output of `u_apb_reset_in_core`, whose flops are cleared straight from
+  `presetn`, so one reset edge could send the state flops, the configuration flops and the free
+  counts their own ways. They now read it through `u_block.u_apb_reset_view`, two more flops on
+  `clk_core`. The APB side raises `cfg_ack` one `pclk` cycle after the snapshot
+  (`u_apb.cfg_taken`), so the core sees a reset that asserts as the snapshot is taken before it
+  sees the acknowledge (specification, section Clocks, modes and resets).
+- **Reset crossing entries.** The `presetn` and `rst_core_n` entries of the sign-off
+  configuration name the four flops of their two synchronizers in place of every crossing from
+  the pin. The tool's `crossings` check does not judge reset-domain crossings, so it passes with
+  the narrowed entries on release 1.4 too; the row `reset_as_data:crossings` in
+  `signoff/pending` gives that reason (`tool:`), and `make reset-data` stands in. It traces every
+  reset and synchronizer output through the elaborated RTL and fails where one reaches a flop's
+  D pin, a macro pin or an output outside a synchronizer: it passes on this RTL and fails with
+  226 reset reads on the unmended fetch (`tests/resets/unsynchronized_fetch.patch`).
+- **Fetch bench.** `make fetch-reset` (`tb/fetch_reset_tb.sv`, beside the locked testbench)
+  asserts `presetn` in every cycle of FETCH, RELEASE and REFETCH after a die that leaves group 7
+  without a free spare, and checks FREE_LO, FREE_HI and every result word of the next die
+  against the model for whichever whole configuration it took (351 trials).
+- **Four-state check of the delivered netlist.** `make signoff` runs the four-state reset check
+  on the ECO stage's `6_final.v` (`make xcheck-final`), and the check now times every sequential
+  cell of the netlist, the 509 clock gates and the lockup latch among them.
+- **Shift group 1 in the ECO.** The APB gate's registers shift with group 1, and on the new
+  layout they arrived 0.3 ns after `u_core_gate1`'s in shift (0.647 ns of skew in the clock
+  report). The ECO now buffers the test input of the earlier side's clock mux until the group
+  spreads at most 0.45 ns, which leaves functional timing alone.
+
+| Figure | Release 1.5 (clean-16, dfaf82d) | Release 1.4 (clean-14 and clean-15, b147720) |
+|---|---|---|
+| Power, functional workload, record stream, typical corner (goal at most 68.0 mW) | 48.4 mW: clock 20.0, sequential 10.7, combinational 2.8, macros 14.8 | 49.7 mW: 21.4, 10.7, 2.7, 14.8 |
+| Functional gates | 313 synthesized, 504 after the clones | 313, 562 |
+| Setup, `func`, slow, typical, fast | +0.282, +0.960, +1.163 ns | +0.002, +0.928, +1.142 ns |
+| Setup, `shift` and `capture`, slow | +0.356 ns | +0.714 ns |
+| Hold, every mode, fast | +0.065 ns; no endpoint under 50 ps (hold report) | +0.098 ns |
+| Skew within `clk_core`, slow and fast (clock report, limit 0.6 ns) | 0.483, 0.225 ns | 0.467, 0.206 ns |
+| Skew within shift groups 0 to 3, slow | 0.322, 0.470, 0.353, 0.362 ns | 0.337, 0.370, 0.439, 0.238 ns |
+| Gate enables, worst setup and hold (clock report, `func`) | +0.561 ns slow, +0.274 ns fast | +0.510 ns, +0.267 ns |
+| Result register, slow, `func` (limit +0.25 ns) | D pins +2.326 ns, gate enable +1.457 ns | +2.329 ns, +2.368 ns |
+| Four-state reset check | 5 of 5 on the final netlist | 4 of 4 on the RTL (5 of 5 on its final netlist, run afterwards) |
+| Hold buffers | 5.03% (2,422 cells) | 4.81% (2,343 cells) |
+| Static IR, functional and shift | 0.69% (8.3 mV), 0.46% (5.5 mV) at 29.9 mW | 0.76% (9.1 mV), 0.52% (6.3 mV) at 30.7 mW |
+| Final cell area, placed cells, utilization | 786,018 um2; 39,236; 54.48% | 795,123 um2; 39,507; 54.79% |
+| Die start's fetch (FETCH and RELEASE) | 19 cycles | 16 cycles |
+
+The worst setup path, +0.282 ns, runs from `res_ready` to `u_egress.head_index[3]`; the next
+are `u_badblock`'s read to `u_block.table_capture[26]` (+0.402 ns) and `res_ready` to
+`u_egress.head_block[5]` (+0.418 ns). The least hold, +0.065 ns, is the SRAM input of
+`u_count_p0` from `u_count_lane0.s5_word[0]`.
+
+![Routed layout of release 1.5 (`make final-image`), run clean-16](runs/release_1_5_layout.png)
+
+## Which netlist each check reads
+
+| Check | Where it runs | What it reads |
+|---|---|---|
+| `signoff run` (every sign-off check) | `make signoff`; lock, design, bench, mutants and coverage also in CI | the final database, GDS and netlist of the ECO stage, the synthesized netlist and the RTL, as `signoff/manus_ra.toml` names them |
+| bench runs, mutants, coverage | CI and `make signoff`, by `signoff run` | RTL |
+| `make fetch-reset`, `make egress-bench`, `make broken-rtl`, `make reset-data`, `make xcheck` | CI | RTL |
+| `make xcheck-final` (four-state reset check) | `make signoff` | final netlist (`eco/6_final.v`) |
+| `make shift-sim-place`, `make shift-sim` | CI, `make signoff` | placed netlist (`3_place.v`), final netlist (`eco/6_final.v`) |
+| `make result-slack-place`, `make result-slack` | CI, `make signoff` | placed database, final database with the ECO's last extraction |
+| `make check-floorplan` | CI | placed database |
+| `make clock-report`, `make hold-report`, `make views` | `make signoff` | final database with the ECO's last extraction |
+| `tests/gates/bad_inputs.sh` | by hand | a CTS or final database given to it |
 
 ## Release 1.4
 
@@ -300,8 +385,9 @@ clean `make signoff` and `--release`, with the figures below. Open: see the last
 
 ## Targets and results
 
-Release 1.4's figures (run clean-14, commit b147720) are in its section above and in
-`runs/release_1_4.rst`; every target of this table holds for it. Release 1.3 figures come from
+Release 1.5's figures (run clean-16, commit dfaf82d) and release 1.4's (runs clean-14 and
+clean-15, commit b147720) are in their sections above and in `runs/release_1_5.rst` and
+`runs/release_1_4.rst`; every target of this table holds for both. Release 1.3 figures come from
 run clean-06 (commit 4355fe2), release 1.1 figures from run clean-04 (commit 7e0382d), unless
 the row names another source. Release 1.0's figures (run
 clean-02, commit b889090) are in `runs/clean.rst`.
@@ -410,9 +496,9 @@ not hold together; within a group the spread is at most 0.299 ns.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `manus_ra` |
-| `tb/` | self-checking top-level testbench, the egress unit bench with its reference, and their make fragments |
-| `model/` | Python reference model, its tests, and the generator of `tests/cases/` |
-| `tests/` | bench cases, broken RTLs of the egress unit, the shift simulation, the four-state check and the views' read-back |
+| `tb/` | self-checking top-level testbench, the egress unit bench with its reference, the APB reset fetch bench, and their make fragments |
+| `model/` | Python reference model, its tests, and the generators of `tests/cases/` and `tests/fetch_reset/` |
+| `tests/` | bench cases and the fetch bench's dies, broken RTLs of the egress unit, the shift simulation, the four-state check, the reset-as-data check and the views' read-back |
 | `constraints/` | SDC for the modes `func`, `shift`, `capture` and the flow's own |
 | `flow/` | ORFS settings by stage, Tcl hooks, floorplan, power grid, ECO and view scripts, reports |
 | `eco/` | scripts for a change in the metal layers alone (route only the changed nets, read back, check), with a make fragment and a usage note |
@@ -435,10 +521,11 @@ make test
 
 This is what CI runs (`.ci/run`): the model's unit tests, a check that `tests/cases/` equals
 what the model generates, the egress unit bench, the broken RTLs against the egress and top
-benches, the four-state check, `signoff run --only lock,design,bench,mutants,coverage`,
+benches, the APB reset fetch bench, the four-state check on the RTL, the reset-as-data check,
+`signoff run --only lock,design,bench,mutants,coverage`,
 synthesis, floorplan and placement, the floorplan check, the result register's setup on the
 placed database, the shift simulation on the placed netlist, and `signoff run --early` on the
-placed database (17.5 minutes at 0a5322c, beside a clean run). Build results go to
+placed database (18.4 minutes at abb13cd, beside two other runs). Build results go to
 `build/`, which may be a link to a cache folder.
 
 Other targets: `make bench` (all testbench runs), `make egress-bench`, `make broken-rtl`,
@@ -448,7 +535,10 @@ parity patch, read from those commits, so it needs the repository's history), `m
 `make eco` (the timing and electrical ECO on the routed database, which gives the final
 database), `make result-slack-place` and `make result-slack` (the result register's setup,
 placed and final), `make shift-sim` (every chain on the final netlist), `make xcheck`
-(four-state reset check), `make clock-report` (skew, insertion and hold-buffer share),
+and `make xcheck-final` (four-state reset check on the RTL and on the final netlist),
+`make fetch-reset` (the APB reset fetch bench; `make fetch-reset-cases` writes its dies from
+the model into `tests/fetch_reset/`), `make reset-data` (no reset read as data outside a
+synchronizer, on the RTL and on a broken copy), `make clock-report` (skew, insertion and hold-buffer share),
 `make hold-report` (hold by path class), `make views` (GDS, LEF, Liberty with supply pins and
 SPEF per corner, netlist, chain description, spare-cell inventory, SDC per mode, with a
 read-back check), `make floorplan-image`, and `make signoff`, which builds everything and runs
@@ -469,12 +559,22 @@ uses the scripts in `eco/` (`eco/README.rst`).
 
 ## Open items
 
-- Release 1.4 was signed off by clean-14, which resumed from clean-13's routed database at a
-  later commit; no `make signoff` from an empty build folder at b147720 has been run (first
-  section). The worst setup slack at the slow corner in `func` is +0.002 ns, from
+- The sign-off tool's `crossings` check does not judge reset-domain crossings, so it cannot
+  show a reset read as data. It passed on release 1.4, whose fetch read the APB reset's
+  assertion straight, both with the old `presetn` entry and with the narrowed one. The item
+  stays open in `signoff/pending` (`reset_as_data:crossings`, reason `tool:`), and
+  `make reset-data` stands in for it.
+- The order of the APB reset and the configuration acknowledge in release 1.5 rests on a timing
+  argument (`runs/release_1_5.rst`, section Cause and fix). No simulation shows a synchronizer
+  resolve late, and the fetch bench also passes release 1.4's RTL.
+- `make reset-data` does not follow a reset through the flops that it clears. A register cleared
+  by one reset and sampled by a register that the reset leaves alone (the APB registers and the
+  configuration hold registers, whose snapshot the delayed acknowledge covers, and others not
+  listed) is not reported.
+- Release 1.4's worst setup slack at the slow corner in `func` is +0.002 ns, from
   `u_alloc.notice_assigned[7]` to `u_bitmap0_p01`'s `A_MEN`, after +0.264 ns on the ECO's first
-  routing round. Four more paths into the bitmaps lie under +0.33 ns. They were not traced
-  further.
+  routing round (clean-14, and clean-15 from an empty build folder). Four more paths into the
+  bitmaps lie under +0.33 ns. They were not traced further.
 - The ECO repairs setup to a 0.4 ns margin before each reroute, and reroutes every net, yet
   the worst setup after its rounds read +0.231, -0.046, +0.041 and +0.250 ns in clean-13 and
   +0.264 and +0.002 ns in clean-14: the margin does not hold through a full reroute, and why was
@@ -523,8 +623,10 @@ uses the scripts in `eco/` (`eco/README.rst`).
   `func` and 1.313 ns in `shift` and `capture`, and its `electrical` check failed because the
   ninth load on the tap of bit 23 also breaks the fanout limit in `shift` and `capture`, which
   the pending row of that commit (`fanout/func/*`) does not name.
-- The metal-only scripts in `eco/` were renamed and made independent of parity in release 1.3
-  and have not been run since (`eco/README.rst` gives their known limits).
+- The metal-only scripts in `eco/` last ran at commit 7389b8a (release 1.2), as
+  `eco/parity_route.py`, `eco/parity_read.py` and `eco/parity_check.py`. They were renamed and
+  made independent of parity in release 1.3 and have not been run since (`eco/README.rst` gives
+  their known limits). Release 1.5 needs no metal-only change.
 - The kit's density rules are not enabled (`[decks] density`), so they have not been run; the
   block has filler cells but no metal or Activ fill.
 - `signoff run --release` leaves out the kit's extra DRC rules for a release of over 10,000
