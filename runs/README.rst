@@ -362,3 +362,14 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - 0 (extra rules included)
      - 786,018
      - ``clean.rst``, ``release_1_5.rst``
+   * - clean-17
+     - abb13cd, then dfaf82d
+     - ``make signoff`` from an empty build folder, the release 1.5 record pulled before the
+       sign-off; SIGNOFF PASS on both workloads, project checks pass; figures equal to clean-16's
+     - +0.282 (sign-off)
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0 (extra rules included)
+     - 786,018
+     - ``clean.rst``

@@ -684,5 +684,23 @@ shift simulation 16 of 16 and the four-state check 5 of 5 on the final netlist, 
 +2.326 ns, clock report (``clk_core`` 0.483 and 0.225 ns, shift groups at most 0.470 ns), hold
 report (least +0.065 ns, no endpoint under 50 ps) and the views with their read-back.
 ``signoff run signoff/manus_ra.toml --release -j 8`` on the same database gave SIGNOFF PASS
-(30 passed, 20 minutes). No ``make signoff`` of ``dfaf82d`` has started from an empty build
-folder; the build inputs of ``fae7896`` and ``abb13cd`` are those of ``dfaf82d`` stage by stage.
+(30 passed, 20 minutes). The build inputs of ``fae7896`` and ``abb13cd`` are those of
+``dfaf82d`` stage by stage; clean-17 built them from an empty build folder.
+
+clean-17 (commits abb13cd and dfaf82d): release 1.5 from an empty build folder
+------------------------------------------------------------------------------
+
+Clean-17 cloned ``abb13cd``, linked ``build/`` to an empty cache folder and ran ``make signoff
+JOBS=8 NUM_CORES=8`` (146 minutes, beside other runs). While its flow was still routing, the
+clone pulled ``dfaf82d``, whose changes from ``abb13cd`` are the record and documents only, so
+the sign-off read release 1.5's ``runs/signoff.csv``. The ECO printed clean-16's lines exactly,
+and the sign-off gave::
+
+    PASS  drc          3 of 3 items passed, 2058 s
+    PASS  record       35 of 35 items passed, 0 s
+    SIGNOFF PASS manus_ra: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the shift workload passing too. Of the 150 figures in its report, all but the RTL
+simulation's run time equal clean-16's, and the clock and hold reports' lines are the same. The
+project's own checks passed (make exit 0). ``--release`` was not run on this database; clean-16
+ran it on an identical one.

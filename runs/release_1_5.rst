@@ -157,7 +157,9 @@ simulation 16 of 16 and the four-state check 5 of 5 on the final netlist, result
 +2.326 ns with its gate's enable at +1.457 ns, clock report in ``func`` and ``shift`` at both
 corners, hold report in every mode and corner (no endpoint under 50 ps), and the views with
 their read-back (make exit 0, 48 minutes). ``signoff run signoff/manus_ra.toml --release -j 8`` on the
-same database gave SIGNOFF PASS (30 passed, 20 minutes).
+same database gave SIGNOFF PASS (30 passed, 20 minutes). Run clean-17 built the same database from an empty
+build folder (``runs/clean.rst``), and its sign-off figures and clock and hold reports equal
+clean-16's.
 
 On the new placement the stitch made 191 clones of the 313 synthesized gates (release 1.4:
 249), and the clock power is 1.43 mW lower. Neither was traced further. The setup in ``shift`` and ``capture``

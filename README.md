@@ -22,7 +22,11 @@ extra DRC rules and the record check included) and on the shift workload, the pr
 checks pass on the same database, and `--release` passes. `signoff/pending` holds one row, the
 `tool:` row for the crossings check (open items). Release 1.5 is rebuilt from a clean checkout of
 dfaf82d with `make signoff` (build/ empty or linked to an empty cache folder,
-`JOBS=8 NUM_CORES=8`, about two and a half hours beside other runs).
+`JOBS=8 NUM_CORES=8`, about two and a half hours beside other runs). Run clean-17 did
+so from an empty build folder, from a clean checkout of abb13cd that pulled dfaf82d before its
+sign-off began (the commits between hold the record and documents only), in 146 minutes:
+SIGNOFF PASS on both workloads, every project check passed, and each of the sign-off's 150
+figures but a simulation's run time equals clean-16's.
 
 **Release 1.4 (clock gates for power) is commit b147720, and the design is signed off.** It
 gates the idle register banks and draws 49.7 mW over the record stream against the 68.0 mW goal
