@@ -44,7 +44,7 @@ b147720. Its worst setup slack is +0.002 ns at the slow corner in `func`.
 design is signed off.** One `make signoff` from a clean checkout of that commit (run clean-06,
 `runs/clean.rst`) gives SIGNOFF PASS on the functional workload (every check, the kit's extra
 DRC rules and the record check included) and on the shift workload (power and IR), and the
-project's own checks pass on the same database: shift simulation, four-state reset check,
+project's own checks pass on the same database: shift simulation, four-state reset check (on the RTL),
 result register timing, clock report, hold report, and the views with their read-back and the
 spare inventory. `signoff run signoff/manus_ra.toml --release` also passes on that database,
 and `signoff/pending` is empty. Release 1.3 is rebuilt from a clean checkout of 4355fe2 with
