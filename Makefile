@@ -8,7 +8,8 @@ JOBS ?= 8
 SIGNOFF_CONFIG := signoff/manus_ra.toml
 PYTHON ?= python3
 
-.PHONY: all test ci lock bench-signoff early check-floorplan signoff clock-report hold-report views clean
+.PHONY: all test ci lock bench-signoff early check-floorplan signoff clock-report hold-report views clean \
+	antenna-gds antenna-report-test
 
 all: place
 
@@ -21,7 +22,7 @@ include flow/flow.mk
 # CI
 test: ci
 
-ci: model-test cases-check egress-bench broken-rtl fetch-reset xcheck reset-data bench-signoff place check-floorplan result-slack-place shift-sim-place early
+ci: model-test antenna-report-test cases-check egress-bench broken-rtl fetch-reset xcheck reset-data bench-signoff place check-floorplan result-slack-place shift-sim-place early
 
 lock:
 	signoff lock
@@ -44,7 +45,8 @@ signoff: eco
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/full || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D workload=shift -D power_mode=shift --only power,ir -j $(JOBS) \
 	  --out $(BUILD)/signoff/shift || status=1; \
-	$(MAKE) --no-print-directory shift-sim xcheck-final result-slack clock-report hold-report views || status=1; \
+	$(MAKE) --no-print-directory shift-sim xcheck-final result-slack clock-report hold-report antenna-gds views \
+	  || status=1; \
 	exit $$status
 
 # Each corner reads the ECO stage's last extraction, with the corner's wire capacitance.
@@ -72,6 +74,28 @@ hold-report: $(FINAL_RESULTS)/6_final.odb
 	  grep -E '^(ok|FAIL|class|rank|worst|hold report|parasitics)' $(BUILD)/hold_report_$${mode}_$${corner}.log; \
 	done; \
 	exit $$status
+
+# ANTENNAS ON THE GDS
+# signoff's antenna check runs check_antennas, which sees of an SRAM only the values in its LEF.
+# This check runs the kit's antenna deck on the final GDS, the SRAMs' own wires and gates included,
+# with a driver or diode counted only from the metal that joins it (tests/antenna/strict_deck.sh
+# makes that deck from the kit's at run time). It fails on any marker.
+ANTENNA_BUILD = $(BUILD)/antenna
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS = 8
+antenna-gds: $(FINAL_RESULTS)/6_final.odb
+	rm -rf $(ANTENNA_BUILD)
+	mkdir -p $(ANTENNA_BUILD)
+	tests/antenna/strict_deck.sh $(ANTENNA_DECKS) > $(ANTENNA_BUILD)/strict.drc
+	MANUS_DB=$< MANUS_BOXES=$(ANTENNA_BUILD)/instances.txt openroad -exit -no_init tests/antenna/instance_boxes.tcl \
+	  > $(ANTENNA_BUILD)/instances.log 2>&1
+	klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(FINAL_RESULTS)/6_final.gds -rd topcell=manus_ra \
+	  -rd report=$(ANTENNA_BUILD)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_BUILD)/klayout.log 2>&1
+	$(PYTHON) tests/antenna/antenna_report.py $(ANTENNA_BUILD)/antenna.lyrdb --cells $(ANTENNA_BUILD)/instances.txt \
+	  > $(ANTENNA_BUILD)/report.txt; status=$$?; grep -v '^category' $(ANTENNA_BUILD)/report.txt; exit $$status
+
+antenna-report-test:
+	$(PYTHON) -m pytest -q tests/antenna
 
 # HAND-OFF VIEWS
 views: $(FINAL_RESULTS)/6_final.odb

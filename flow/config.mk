@@ -98,7 +98,7 @@ export POST_CTS_TCL = $(MANUS_FLOW_DIR)/post_cts.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(MANUS_FLOW_DIR)/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(MANUS_FLOW_DIR)/global_route_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MANUS_FLOW_DIR)/post_global_route.tcl
 # Antennas are repaired in POST_GLOBAL_ROUTE_TCL with a margin, in place of
 # the flow's own round.

@@ -139,17 +139,9 @@ proc buffer_sram_pins {over} {
 # A_DOUT[29] read 74.6 fF behind its buffer, 207 um away. A buffer that lands more than 60 um from
 # its pin is moved to free sites of a row within 6 to 20 um of the pin, inside the blockage, and
 # fixed there; the blockage is cut around it, so that the placer counts it as placed in a row.
+source $::env(MANUS_FLOW_DIR)/blockages.tcl
+source $::env(MANUS_FLOW_DIR)/macro_diodes.tcl
 set ::pinned_boxes {}
-proc overlaps {box boxes} {
-  lassign $box x0 y0 x1 y1
-  foreach other $boxes {
-    lassign $other a0 b0 a1 b1
-    if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
-      return 1
-    }
-  }
-  return 0
-}
 set ::hard_blockages {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
@@ -172,57 +164,19 @@ proc inside_blockage {box} {
   }
   return 0
 }
-proc subtract_box {rect box} {
-  lassign $rect x0 y0 x1 y1
-  lassign $box c0 d0 c1 d1
-  if {!($x0 < $c1 && $c0 < $x1 && $y0 < $d1 && $d0 < $y1)} {
-    return [list $rect]
-  }
-  set pieces {}
-  if {$c0 > $x0} {
-    lappend pieces [list $x0 $y0 $c0 $y1]
-  }
-  if {$c1 < $x1} {
-    lappend pieces [list $c1 $y0 $x1 $y1]
-  }
-  set m0 [expr {max($x0, $c0)}]
-  set m1 [expr {min($x1, $c1)}]
-  if {$d0 > $y0} {
-    lappend pieces [list $m0 $y0 $m1 $d0]
-  }
-  if {$d1 < $y1} {
-    lappend pieces [list $m0 $d1 $m1 $y1]
-  }
-  return $pieces
-}
-proc cut_blockages {boxes} {
-  foreach blockage [$::block getBlockages] {
-    if {[$blockage isSoft]} {
-      continue
-    }
-    set b [$blockage getBBox]
-    set rect [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
-    if {![overlaps $rect $boxes]} {
-      continue
-    }
-    set rects [list $rect]
-    foreach box $boxes {
-      set next {}
-      foreach r $rects {
-        lappend next {*}[subtract_box $r $box]
-      }
-      set rects $next
-    }
-    odb::dbBlockage_destroy $blockage
-    foreach r $rects {
-      odb::dbBlockage_create $::block {*}$r
-    }
-  }
-}
 proc pin_buffers_to_pins {} {
   set cut {}
   set moved 0
   set far 0
+  # Pin diodes stand in the halo too. A slot keeps a cell width from them in its own row and in
+  # the rows above and below, against the N-well spacing.
+  set diodes {}
+  foreach inst [$::block getInsts] {
+    if {[odb::dbStringProperty_find $inst $::macro_diode_property] ne "NULL"} {
+      set b [$inst getBBox]
+      lappend diodes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    }
+  }
   foreach entry $::buffered_pins {
     lassign $entry name location
     set iterm [sta::sta_to_db_pin [get_pins $name]]
@@ -274,7 +228,8 @@ proc pin_buffers_to_pins {} {
         }
         set cell [list $x [$r yMin] [expr {$x + $width}] [expr {[$r yMin] + $height}]]
         set margin [list [expr {$x - $width}] [$r yMin] [expr {$x + 2 * $width}] [expr {[$r yMin] + $height}]]
-        if {[overlaps $cell $::pinned_boxes] || ![inside_blockage $margin]} {
+        set around [list [lindex $margin 0] [expr {[$r yMin] - $height}] [lindex $margin 2] [expr {[$r yMin] + 2 * $height}]]
+        if {[overlaps $cell $::pinned_boxes] || ![inside_blockage $margin] || [overlaps $around $diodes]} {
           continue
         }
         $buffer setOrient [$row getOrient]
@@ -638,6 +593,7 @@ proc route_all {} {
 
 legalize_changed
 pin_buffers_to_pins
+macro_diodes
 route_all
 write_db $::env(MANUS_ECO_OUT)/6_1_fill.odb
 extract_routed eco_after
@@ -768,6 +724,7 @@ for {set round 1} {1} {incr round} {
   }
   legalize_changed
   pin_buffers_to_pins
+  macro_diodes
   route_all
   write_db $::env(MANUS_ECO_OUT)/6_1_fill.odb
   extract_routed eco_after

@@ -84,7 +84,10 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/post_cts.tcl
 # ROUTING
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+ROUTE_FILES = flow/global_route_start.tcl flow/pre_global_route.tcl flow/post_global_route.tcl \
+	flow/macro_diodes.tcl flow/blockages.tcl flow/fastroute.tcl
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_FILES)
 	$(ORFS) do-route
 
 # FINISHING
@@ -102,7 +105,8 @@ FINAL_RESULTS = $(ECO_RESULTS)
 
 eco: $(ECO_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/layer_rc.tcl
+$(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/layer_rc.tcl flow/macro_diodes.tcl \
+  flow/blockages.tcl flow/pre_global_route.tcl flow/fastroute.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
