@@ -551,6 +551,107 @@ proc legalize_changed {} {
   check_placement -verbose
 }
 
+# ANTENNA RATIOS NEAR THE LIMIT
+# check_antennas allows a routed ratio up to 200, and the kit's deck on the GDS (make antenna-gds)
+# reads some gates about 1% higher than the router does: one scan data input that the router
+# read at 198.5 on Metal4 read 200.9 there. After detailed routing, every cell input whose summed
+# ratio, without a diode or driver joined, is at 80% of its limit or more gets a diode beside its
+# cell, the margin that the global router's repair keeps; a macro input has its own diode already.
+# The report is read whole, and a line that it cannot read stops the stage.
+proc antenna_near_pins {share} {
+  set report $::env(MANUS_ECO_OUT)/eco_antennas_verbose.log
+  check_antennas -verbose -report_file $report
+  set in [open $report]
+  set worst [dict create]
+  set pin ""
+  set cumulative ""
+  set layer ""
+  while {[gets $in line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^Pin:\s+(\S+)\s+\(\S+\)$} $line -> name]} {
+      set pin $name
+      set cumulative ""
+    } elseif {[regexp {^Layer:\s+(\S+)$} $line -> name]} {
+      set layer $name
+      set cumulative ""
+    } elseif {[regexp {^Cumulative area ratio:\s+([-\d.]+)$} $line -> value]} {
+      set cumulative $value
+    } elseif {[regexp {^Required ratio:\s+([-\d.]+) \(Cumulative area\)$} $line -> required]} {
+      if {$cumulative eq "" || $pin eq ""} {
+        close $in
+        error "antenna report: a cumulative limit without its ratio in $report"
+      }
+      if {$required > 0 && $cumulative >= $share * $required} {
+        if {![dict exists $worst $pin] || [lindex [dict get $worst $pin] 0] < $cumulative} {
+          dict set worst $pin [list $cumulative $layer]
+        }
+      }
+    } elseif {$line ne "" && ![regexp {^(Net: \S+|Partial area ratio:\s+[-\d.]+|Cumulative area ratio:\s+[-\d.]+|Required ratio:\s+[-\d.]+ \((Gate area|Side area|Cumulative side area)\))$} $line]} {
+      close $in
+      error "antenna report: unread line '$line' in $report"
+    }
+  }
+  close $in
+  set pins {}
+  dict for {name entry} $worst {
+    lappend pins [list $name {*}$entry]
+  }
+  return $pins
+}
+
+# One diode beside the cell of each named input, legalized with every other cell locked. Returns
+# the nets whose pins changed.
+set ::near_diodes 0
+proc near_limit_diodes {near} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes {}
+  set nets {}
+  foreach entry $near {
+    lassign $entry name ratio layer
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "antenna report names $name, which the database does not hold"
+    }
+    if {[[$inst getMaster] isBlock]} {
+      puts [format "ECO: %s %.1f on %s, a macro input with its own diode" $name $ratio $layer]
+      continue
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    set diode [odb::dbInst_create $block $master near_diode_$::near_diodes]
+    incr ::near_diodes
+    [$diode findITerm A] connect $net
+    set box [$inst getBBox]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+    lappend nets $net
+    puts [format "ECO: %s %.1f on %s, diode %s" $name $ratio $layer [$diode getName]]
+  }
+  if {[llength $diodes] > 0} {
+    set moving [dict create]
+    foreach diode $diodes {
+      dict set moving $diode 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_connect
+    check_placement -verbose
+  }
+  return [lsort -unique $nets]
+}
+
 # REROUTE
 # The detailed router stops on some jogs of the routed wires that it reads back (DRT-1010), so
 # every signal wire is removed and all nets are routed again, globally and in detail. Cells that
@@ -581,6 +682,25 @@ proc route_all {} {
     repair_antennas -ratio_margin 20
     detailed_route {*}$route_args
     incr rounds
+  }
+  # Inputs near the limit on the detailed routes get diodes beside their cells, and their nets
+  # are routed again (near_limit_diodes below).
+  set near [antenna_near_pins 0.8]
+  if {[llength $near] > 0} {
+    global_route -start_incremental
+    set nets [near_limit_diodes $near]
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -congestion_report_file $::env(MANUS_ECO_OUT)/eco_congestion_near.rpt
+    detailed_route {*}$route_args
+    set left [antenna_near_pins 0.8]
+    puts "ECO: [llength $left] inputs at 80% of the antenna limit or more after their diodes"
+    foreach entry $left {
+      puts [format "ECO:   %s %.1f on %s" {*}$entry]
+    }
   }
   if {[check_antennas -report_file $::env(MANUS_ECO_OUT)/eco_antennas.log]} {
     error "antenna violations remain after $rounds rounds of repair"
