@@ -548,3 +548,32 @@ paths and by reading what ``make signoff`` runs.
        every cell by the kit's model and fails on a cell that it cannot class.
      - release 1.4's ECO netlist (clean-15, 5 of 5; a copy with one reset tied off fails all
        five control outputs), run clean-16
+
+Release 1.6 findings: antennas at the SRAM pins
+-----------------------------------------------
+
+One fault was found in release 1.5's layout after its sign-off, by running the kit's antenna deck
+on the final GDS with a driver or diode counted only from the metal that joins it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The sign-off tool's ``antenna`` check runs ``check_antennas``, which sees of an SRAM only
+       the values in its LEF. Two address inputs of ``u_bitmap1_p23`` (``B_ADDR[6]`` and
+       ``A_ADDR[4]``) reach their drivers only above Metal3, and with the SRAM's own wire and
+       gate their summed metal stands at 246.5 and 242.5 times the gate area on Metal3, against
+       200. An input of ``u_block.bad_word[4]`` stands at 200.8 on Metal4, where the router reads
+       it under 200. Each such gate can be damaged while the wafer is processed.
+     - high
+     - A diode in the halo beside each of the 2,468 SRAM inputs and beside each of the 368 cell
+       inputs that an SRAM drives, before global routing and again in each ECO round; after
+       detailed routing, a diode beside each cell input at 80% of the limit or more.
+     - ``make antenna-gds`` in ``make signoff`` (fails on release 1.5's layout, run antenna-01).
+       The tool's ``antenna`` check cannot show this case (``signoff/pending``).

@@ -13,11 +13,12 @@
 # A diode beside a macro pin stands in the macro's halo, in the nearest free slot of the rows
 # within 19 um of the pin, and the halo is cut around it. Slots lie on a grid of one diode width
 # (three sites) from the core's west edge: two diodes in a row abut or stand a diode width apart,
-# and in neighbouring rows they stand exactly above each other or a diode width apart. A slot
-# keeps two sites (0.96 um) from any other cell and from the halo's edge in its own and the
-# neighbouring rows, against the N-well spacing of 0.62 um, and 2 um from the macro. A diode for
-# a cell input stands beside its cell and is legalized with every other cell locked, unless that
-# cell is fixed in a halo (a pin buffer of the ECO), where it takes a slot as a pin's diode does.
+# and in neighbouring rows they stand exactly above each other or a diode width apart. A cell's
+# N-well reaches 0.24 um past its sides, so two cells one or two sites apart break the N-well
+# spacing of 0.62 um (NW.b): a slot keeps three sites (1.44 um) from any other cell and from the
+# halo's edge in its own and the neighbouring rows, and 2 um from the macro. A diode for a cell
+# input stands beside its cell and is legalized with every other cell locked, unless that cell
+# is fixed in a halo (a pin buffer of the ECO), where it takes a slot as a pin's diode does.
 source $::env(MANUS_FLOW_DIR)/blockages.tcl
 
 set ::macro_diode_master sg13g2_antennanp
@@ -185,7 +186,7 @@ proc diode_slot_ok {r s} {
     }
   }
   foreach rr [list [expr {$r - 1}] $r [expr {$r + 1}]] {
-    for {set i [expr {$s - 2}]} {$i < $s + $w + 2} {incr i} {
+    for {set i [expr {$s - 3}]} {$i < $s + $w + 3} {incr i} {
       set kind [diode_kind $rr $i]
       if {$kind eq "X"} {
         return 0
