@@ -373,3 +373,39 @@ says otherwise. Hold is the fast corner. Area is standard cells, macros excluded
      - 0 (extra rules included)
      - 786,018
      - ``clean.rst``
+   * - antenna-01
+     - 1219ba2
+     - ``make eco`` from an empty build folder (release 1.5's flow); the kit's antenna deck with a
+       driver or diode counted only from the metal that joins it found 28 markers on 6 gates of
+       the final GDS (two SRAM inputs at 246.5 and 242.5, one flop input at 200.8); sign-off not
+       run
+     - +0.253 (ECO's extraction)
+     - 0
+     - not read
+     - 0
+     - not run
+     - not read
+     - ``release_1_6.rst``
+   * - antenna-02
+     - 5ab2ced
+     - flow from the floorplan on antenna-01's synthesis, with 2,836 macro diodes; the strict
+       deck found one scan input at 200.9 on the ECO's GDS; SIGNOFF FAIL on ``drc`` alone (16
+       NW.b markers between ECO pin buffers and their diodes)
+     - +0.293 (sign-off)
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 16 NW.b
+     - 802,444
+     - ``release_1_6.rst``
+   * - antenna-03
+     - 29d0ffa, 9546a79
+     - ECO on antenna-02's routed database with the three-site clearance and the near-limit
+       diodes; strict deck: no marker; SIGNOFF PASS on both workloads, ``--release`` PASS, project checks pass; release 1.6
+     - +0.133 (sign-off)
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0 (extra rules included)
+     - 802,758
+     - ``release_1_6.rst``

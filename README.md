@@ -11,6 +11,21 @@ staggered-shift scan.
 
 ![Floorplan of release 1.3: SRAM macros, pin groups, placed cells and the spare islands (orange squares on the grid, magenta diamonds for the hot islands), run clean-06](runs/release_1_3_floorplan.png)
 
+**Release 1.6 (antenna diodes at the SRAM pins) is commit 9546a79, and the design is signed off.** On
+release 1.5's layout the kit's antenna deck, run on the GDS with a driver or diode counted only
+from the metal that joins it, found two SRAM address inputs at ratios of 246.5 and 242.5 on
+Metal3 against 200, which the sign-off tool's `antenna` check cannot see. Every SRAM input and
+every cell input that an SRAM drives now has a diode beside it, the ECO adds diodes where the
+routed ratio is near the limit, and `make signoff` runs that deck (`make antenna-gds`). Run
+antenna-03 (`runs/release_1_6.rst`) ran the ECO of commit 29d0ffa on the routed database of run
+antenna-02 and the pieces of `make signoff` on the working tree of 9546a79: SIGNOFF PASS on the
+functional workload (every check, the kit's extra DRC rules and the record check included) and
+on the shift workload, `--release` passes, and the project's own checks pass, the strict antenna
+deck with no marker. `signoff/pending` holds two `tool:` rows (open items).
+Release 1.6 is rebuilt from a clean checkout of 9546a79 with `make signoff` (build/ empty or
+linked to an empty cache folder, `JOBS=8 NUM_CORES=8`); no run has yet done so from an empty
+build folder (open items).
+
 **Release 1.5 (the APB reset into the fetch, four-state check of the delivered netlist) is
 commit dfaf82d, and the design is signed off.** The core reads the APB reset's assertion only
 through a synchronizer, the APB side acknowledges a configuration snapshot one `pclk` cycle
@@ -75,7 +90,61 @@ changes `rtl/ra_egress.sv` alone, for the reason that release 1.2's timing recor
 (`runs/parity.rst`): parity cannot be added behind the spare queue's read mux at 120 MHz. Later
 RTL changes need a reason from a report, a review or a failing test. Release 1.5 changes
 `rtl/ra_block.sv` and `rtl/ra_apb.sv`, for the fault in row 1 of the release 1.5 findings
-(`doc/design_review.rst`): the fetch read the APB reset's assertion unsynchronized.
+(`doc/design_review.rst`): the fetch read the APB reset's assertion unsynchronized. Release
+1.6 changes no RTL.
+
+## Release 1.6
+
+Release 1.6 protects the SRAM inputs, and the cell inputs that the SRAMs drive, against the
+antenna rule as the kit's deck measures it on the GDS. The RTL, floorplan, outline, pins, grid,
+spare rule, clock gates and constraints are release 1.5's. This section describes commit
+9546a79, signed off by run antenna-03 (`runs/release_1_6.rst`).
+
+- **Fault.** The sign-off tool's `antenna` check runs `check_antennas`, which sees of an SRAM
+  only the values in its LEF. The kit's antenna deck reads the SRAMs' own wires and gates in the
+  GDS, but lifts a gate to its with-diode limit once any diode or driver joins it, on any layer.
+  With a driver or diode counted only from the metal that joins it, the deck found on release
+  1.5's layout (run antenna-01) `B_ADDR[6]` and `A_ADDR[4]` of `u_bitmap1_p23` at 246.5 and
+  242.5 on Metal3, against 200, and an input of `u_block.bad_word[4]` at 200.8 on Metal4
+  (release 1.6 findings in `doc/design_review.rst`).
+- **Diodes at the macros** (`flow/macro_diodes.tcl`). Before global routing, each of the
+  2,468 SRAM inputs gets an `sg13g2_antennanp` in the halo beside its pin, and each of the 368
+  cell inputs that an SRAM output drives gets one beside its cell. A diode keeps three sites
+  from any other cell in the halo, since a cell's N-well reaches 0.24 um past its sides. Each
+  ECO round joins every diode to its pin's net again where a buffer went in front of the pin,
+  and adds diodes for the inputs of the ECO's SRAM output buffers.
+- **Diodes near the limit** (`flow/eco.tcl`). After detailed routing in each ECO round, every
+  cell input at 80% of its antenna limit or more gets a diode beside its cell, and its net is
+  routed again: the deck read one scan input at 200.9 that `check_antennas` read at 198.5.
+- **Check.** `make antenna-gds` runs in `make signoff`: the kit's antenna deck, changed at run
+  time by `tests/antenna/strict_deck.sh`, on the ECO stage's GDS, and a reader that fails on any
+  marker or on anything that it cannot read (`tests/antenna/antenna_report.py`). It fails on
+  release 1.5's layout (antenna-01) with 28 markers on 6 gates. `make antenna-report-test` (CI)
+  runs the reader on made-up marker databases. The row `macro_antenna:antenna` in
+  `signoff/pending` (reason `tool:`) gives the tool's gap; this check stands in for it.
+
+| Figure | Release 1.6 (antenna-03, 9546a79) | Release 1.5 (clean-16, dfaf82d) |
+|---|---|---|
+| Strict antenna deck on the final GDS (`make antenna-gds`) | no marker in 31 rules | 28 markers on 6 gates (antenna-01, same layout) |
+| Antenna diodes in the final database | 3,121 (2,468 at SRAM pins, 486 at inputs that SRAMs drive, 68 near the limit, 99 from the router's repair) | 105, all from the router's repair (antenna-01, whose 39,236 placed cells equal clean-16's) |
+| Power, functional workload, record stream, typical corner (goal at most 68.0 mW) | 48.4 mW: clock 20.0, sequential 10.7, combinational 2.8, macros 14.8 | 48.4 mW: 20.0, 10.7, 2.8, 14.8 |
+| Setup, `func`, slow, typical, fast | +0.133, +0.972, +1.169 ns | +0.282, +0.960, +1.163 ns |
+| Setup, `shift` and `capture`, slow | +0.428 ns | +0.356 ns |
+| Hold, every mode, fast | +0.068 ns; no endpoint under 50 ps (hold report) | +0.065 ns |
+| Skew within `clk_core`, slow and fast (clock report, limit 0.6 ns) | 0.481, 0.233 ns | 0.483, 0.225 ns |
+| Skew within shift groups 0 to 3, slow | 0.325, 0.411, 0.344, 0.353 ns | 0.322, 0.470, 0.353, 0.362 ns |
+| Gate enables, worst setup and hold (clock report, `func`) | +0.451 ns slow, +0.271 ns fast | +0.561 ns, +0.274 ns |
+| Result register, slow, `func` (limit +0.25 ns) | D pins +2.367 ns, gate enable +1.337 ns | +2.326 ns, +1.457 ns |
+| Four-state reset check, shift simulation | 5 of 5 on the final netlist; 16 of 16 chains | the same |
+| Hold buffers | 4.93% (2,423 cells) | 5.03% (2,422 cells) |
+| Static IR, functional and shift | 0.69% (8.3 mV), 0.46% (5.5 mV) at 29.9 mW | 0.69% (8.3 mV), 0.46% (5.5 mV) at 29.9 mW |
+| Final cell area, placed cells, utilization | 802,758 um2; 42,285; 55.05% | 786,018 um2; 39,236; 54.48% |
+
+The worst setup path, +0.133 ns, runs from `u_record.r2_buffer` to `B_MEN` of
+`u_bitmap0_p23`; in `shift` and `capture` it is `apb_paddr[6]` to `u_apb.apb_prdata[2]`
+(+0.428 ns). The least hold, +0.068 ns in `capture`, ends at `B_ADDR[3]` of `u_count_p2`.
+
+![Routed layout of release 1.6 (`make final-image`), run antenna-03](runs/release_1_6_layout.png)
 
 ## Release 1.5
 
@@ -148,6 +217,8 @@ are `u_badblock`'s read to `u_block.table_capture[26]` (+0.402 ns) and `res_read
 | `make result-slack-place`, `make result-slack` | CI, `make signoff` | placed database, final database with the ECO's last extraction |
 | `make check-floorplan` | CI | placed database |
 | `make clock-report`, `make hold-report`, `make views` | `make signoff` | final database with the ECO's last extraction |
+| `make antenna-gds` (the kit's antenna deck, strict) | `make signoff` | final GDS (`eco/6_final.gds`) and database |
+| `make antenna-report-test` | CI | made-up marker databases and the kit's antenna deck |
 | `tests/gates/bad_inputs.sh` | by hand | a CTS or final database given to it |
 
 ## Release 1.4
@@ -389,9 +460,10 @@ clean `make signoff` and `--release`, with the figures below. Open: see the last
 
 ## Targets and results
 
-Release 1.5's figures (run clean-16, commit dfaf82d) and release 1.4's (runs clean-14 and
-clean-15, commit b147720) are in their sections above and in `runs/release_1_5.rst` and
-`runs/release_1_4.rst`; every target of this table holds for both. Release 1.3 figures come from
+Release 1.6's figures (run antenna-03, commit 9546a79), release 1.5's (run clean-16, commit
+dfaf82d) and release 1.4's (runs clean-14 and clean-15, commit b147720) are in their sections
+above and in `runs/release_1_6.rst`, `runs/release_1_5.rst` and `runs/release_1_4.rst`; every
+target of this table holds for all three. Release 1.3 figures come from
 run clean-06 (commit 4355fe2), release 1.1 figures from run clean-04 (commit 7e0382d), unless
 the row names another source. Release 1.0's figures (run
 clean-02, commit b889090) are in `runs/clean.rst`.
@@ -502,7 +574,7 @@ not hold together; within a group the spread is at most 0.299 ns.
 | `rtl/` | SystemVerilog, one module per file; top `manus_ra` |
 | `tb/` | self-checking top-level testbench, the egress unit bench with its reference, the APB reset fetch bench, and their make fragments |
 | `model/` | Python reference model, its tests, and the generators of `tests/cases/` and `tests/fetch_reset/` |
-| `tests/` | bench cases and the fetch bench's dies, broken RTLs of the egress unit, the shift simulation, the four-state check, the reset-as-data check and the views' read-back |
+| `tests/` | bench cases and the fetch bench's dies, broken RTLs of the egress unit, the shift simulation, the four-state check, the reset-as-data check, the views' read-back, and the strict antenna deck with its report |
 | `constraints/` | SDC for the modes `func`, `shift`, `capture` and the flow's own |
 | `flow/` | ORFS settings by stage, Tcl hooks, floorplan, power grid, ECO and view scripts, reports |
 | `eco/` | scripts for a change in the metal layers alone (route only the changed nets, read back, check), with a make fragment and a usage note |
@@ -523,13 +595,13 @@ and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 make test
 ```
 
-This is what CI runs (`.ci/run`): the model's unit tests, a check that `tests/cases/` equals
+This is what CI runs (`.ci/run`): the model's unit tests, the antenna report's tests, a check that `tests/cases/` equals
 what the model generates, the egress unit bench, the broken RTLs against the egress and top
 benches, the APB reset fetch bench, the four-state check on the RTL, the reset-as-data check,
 `signoff run --only lock,design,bench,mutants,coverage`,
 synthesis, floorplan and placement, the floorplan check, the result register's setup on the
 placed database, the shift simulation on the placed netlist, and `signoff run --early` on the
-placed database (18.4 minutes at abb13cd, beside two other runs). Build results go to
+placed database (17.3 minutes at 29d0ffa, beside an ECO run). Build results go to
 `build/`, which may be a link to a cache folder.
 
 Other targets: `make bench` (all testbench runs), `make egress-bench`, `make broken-rtl`,
@@ -543,7 +615,9 @@ and `make xcheck-final` (four-state reset check on the RTL and on the final netl
 `make fetch-reset` (the APB reset fetch bench; `make fetch-reset-cases` writes its dies from
 the model into `tests/fetch_reset/`), `make reset-data` (no reset read as data outside a
 synchronizer, on the RTL and on a broken copy), `make clock-report` (skew, insertion and hold-buffer share),
-`make hold-report` (hold by path class), `make views` (GDS, LEF, Liberty with supply pins and
+`make hold-report` (hold by path class), `make antenna-gds` (the kit's antenna deck with a
+driver or diode counted only from the metal that joins it, on the final GDS; 6 to 12 minutes on 8
+threads), `make views` (GDS, LEF, Liberty with supply pins and
 SPEF per corner, netlist, chain description, spare-cell inventory, SDC per mode, with a
 read-back check), `make floorplan-image`, and `make signoff`, which builds everything and runs
 the sign-off tool on both workloads and the project's own checks (104 minutes on 8 threads in
@@ -563,6 +637,26 @@ uses the scripts in `eco/` (`eco/README.rst`).
 
 ## Open items
 
+- The sign-off tool's `antenna` check runs `check_antennas`, which sees of an SRAM only the
+  values in its LEF; it passed on release 1.5, where the kit's deck with a driver or diode
+  counted only from the metal that joins it found two SRAM inputs at 246.5 and 242.5 and a flop
+  input at 200.8. The item stays open in `signoff/pending` (`macro_antenna:antenna`, reason
+  `tool:`), and `make antenna-gds` stands in for it. Its report names the instance that holds a
+  marked gate, not the net or pin.
+- Release 1.6 has not been built from an empty build folder. Run antenna-03 ran the ECO on the
+  routed database of run antenna-02, whose route stage placed its diodes with a clearance of two
+  sites; with the three-site rule of release 1.6 the route stage places the same 2,836 diodes on
+  the same CTS database (`runs/release_1_6.rst`), and the flow up to routing is otherwise the
+  release commit's.
+- `check_antennas` and the kit's deck disagree by about 1% on some cell inputs (198.5 against
+  200.9 on one scan input). The ECO gives a diode to every cell input at 80% of the limit or
+  more after detailed routing, once a round; inputs still at 80% after that pass are printed,
+  not repaired again in that round. The deck's view of the route stage's own result is not
+  checked: `make antenna-gds` reads the final GDS only.
+- The halo cuts around the 2,468 pin diodes leave about 2,400 hard blockages in the database.
+- The ECO's log line "protect a pin that is gone" counts diodes whose cell input an SRAM no
+  longer drives because an output pin buffer stands in between; those diodes stay on their
+  inputs' nets.
 - The sign-off tool's `crossings` check does not judge reset-domain crossings, so it cannot
   show a reset read as data. It passed on release 1.4, whose fetch read the APB reset's
   assertion straight, both with the old `presetn` entry and with the narrowed one. The item
